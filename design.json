@@ -1,0 +1,36 @@
+{
+  "top": "stronsay_l2",
+  "files": [
+    "rtl/l2_pkg.sv",
+    "rtl/l2_sync.sv",
+    "rtl/l2_reset_sync.sv",
+    "rtl/l2_clock_gate.sv",
+    "rtl/l2_sram.sv",
+    "rtl/l2_bank.sv",
+    "rtl/stronsay_l2.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "fabric_clk", "period_ns": 3.333, "target_ns": 3.333}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fabric_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "stronsay_l2_tb",
+    "files": ["tb/stronsay_l2_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=opcodes"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/l2_ref_model.sv",
+  "macros": ["fakeram_256x64", "l2_bank"],
+  "platform": "asap7",
+  "flow": {"config": "flow/stronsay_l2/config.mk", "sdc": ["constraints/stronsay_l2/func.sdc"]},
+  "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
