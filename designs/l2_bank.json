@@ -1,0 +1,35 @@
+{
+  "top": "l2_bank",
+  "files": [
+    "rtl/l2_pkg.sv",
+    "rtl/l2_clock_gate.sv",
+    "rtl/l2_sram.sv",
+    "rtl/l2_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "stronsay_l2_tb",
+    "files": [
+      "rtl/l2_sync.sv",
+      "rtl/l2_reset_sync.sv",
+      "rtl/stronsay_l2.sv",
+      "tb/stronsay_l2_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": ["+test=opcodes"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/l2_ref_model.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/l2_bank/config.mk", "sdc": ["constraints/l2_bank/func.sdc"]},
+  "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,33 @@
+include = "signoff/stronsay_l2.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/stronsay_l2/synth.v"
+def = "build/stronsay_l2/final.def"
+gds = "build/stronsay_l2/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stronsay_l2/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stronsay_l2/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "l2_bank"
+lef = "build/l2_bank/l2_bank.lef"
+gds = "build/l2_bank/final.gds"
+lib = { slow = "build/l2_bank/l2_bank_SS.lib", typical = "build/l2_bank/l2_bank_TT.lib", fast = "build/l2_bank/l2_bank_FF.lib" }
+report = "build/signoff/l2_bank/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
