@@ -389,7 +389,7 @@ inside for two more cycles of its clock after the pin rises.
      - Effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - empties the port strips, the hub and the banks; requests in flight are lost and get no response; every
+     - empties the port strips, the hub and the banks; requests in flight are lost and get no response, and a write among them may or may not have taken effect; every
        reservation is cleared; ``BASE``, the counters and the error status return to 0; SRAM contents are kept.
        ``req_ready`` and ``rsp_valid`` go low at once, before the next clock edge, and stay low until the core
        logic is out of reset, two cycles after the pin rises
