@@ -1,0 +1,17 @@
+# Stronsay-L2: build of every level
+#
+# Each level's stages live in flow/LEVEL/stages.mk. The tools and their command lines are in
+# tools/tools.mk.
+
+FLOW_THREADS ?= 8
+PYTHON ?= python3
+
+.PHONY: all FORCE
+all:
+
+include tools/tools.mk
+include $(sort $(wildcard flow/*/stages.mk))
+
+all: $(PLACE_TARGETS)
+
+FORCE:
