@@ -4,13 +4,26 @@
     "rtl/l2_pkg.sv",
     "rtl/l2_clock_gate.sv",
     "rtl/l2_sram.sv",
+    "rtl/l2_resv_table.sv",
+    "rtl/l2_amo_alu.sv",
+    "rtl/l2_subbank.sv",
+    "rtl/l2_bank_queue.sv",
+    "rtl/l2_bank_rsp_queue.sv",
     "rtl/l2_bank.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833}
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "stronsay_l2_tb",
     "files": [
@@ -23,13 +36,28 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=opcodes"]
+    "plusargs": [
+      "+test=opcodes"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/l2_ref_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/l2_bank/config.mk", "sdc": ["constraints/l2_bank/func.sdc"]},
-  "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/l2_bank/config.mk",
+    "sdc": [
+      "constraints/l2_bank/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
