@@ -268,6 +268,17 @@ Budgets
    * - Item
      - Value
      - Derivation
+   * - Partition request pins
+     - 458 ps outside, 350 ps inside
+     - the hub grant register, the 4:1 entry and 16:1 port muxes and about 230 um of spine wire take the outside
+       share; 833 ps less 350 and 25 ps of uncertainty
+   * - Partition outputs
+     - 608 ps outside, 200 ps inside
+     - every output comes from a flop; the outside share covers about 230 um of repeated wire (about 140 ps) and the
+       station's write mux and setup (about 60 ps), with derates and skew
+   * - Partition outline
+     - 86.832 x 129.6 um
+     - two facing SRAM pairs set the width; 66% utilization of cells, taps and SRAMs sets the height; aspect 1.49
    * - Static IR drop
      - 1% in a partition, 2% at the top
      - 3% in all; the drops add
@@ -277,3 +288,11 @@ Budgets
    * - SLVT share
      - at most 28% of cells
      - LVT elsewhere
+
+Sizes
+-----
+
+The first synthesis of ``l2_bank`` gave 7,854 cells with 2,120 registers, 66 clock gates and 8 SRAMs, against 33,000
+cells in the first estimate. ``SUBBANKS`` is already at the top of its range (2), so it stays there, and the partition
+outline follows from the SRAM rows and the cell area rather than from the estimate. The SRAMs hold 5,504 of the
+partition's 6,765 um2 of synthesized area.
