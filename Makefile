@@ -15,3 +15,8 @@ include $(sort $(wildcard flow/*/stages.mk))
 all: $(PLACE_TARGETS)
 
 FORCE:
+
+# Murphi models of the sub-bank pipeline and the reservation messages, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model model
