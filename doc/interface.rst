@@ -258,7 +258,8 @@ Order
   request at the bank that ``rsp_bank`` names.
 * Requests of one port to one bank are executed in the order of acceptance.
 * LR and SC are fences in the port: every earlier request of the port reaches its bank before the LR or SC, and no
-  later request of the port reaches any bank before it.
+  later request of the port reaches any bank before it. A rejected LR or SC is a fence too, by its opcode, but it does
+  not count as the core's last LR or SC.
 * Requests of different ports to one word are executed in an order that the design chooses. Every outcome is that of
   some order that keeps each port's own order.
 
