@@ -27,8 +27,22 @@
   "bench": {
     "top": "stronsay_l2_tb",
     "files": [
-      "rtl/l2_sync.sv",
+      "rtl/l2_bank_arbiter.sv",
+      "rtl/l2_credit_counter.sv",
+      "rtl/l2_hub.sv",
+      "rtl/l2_hub_queue.sv",
+      "rtl/l2_port_arbiter.sv",
+      "rtl/l2_port_req.sv",
+      "rtl/l2_port_rsp.sv",
+      "rtl/l2_reg_ahb.sv",
+      "rtl/l2_reg_core.sv",
+      "rtl/l2_regs.sv",
+      "rtl/l2_req_xbar.sv",
       "rtl/l2_reset_sync.sv",
+      "rtl/l2_round_robin.sv",
+      "rtl/l2_rsp_station.sv",
+      "rtl/l2_rsp_xbar.sv",
+      "rtl/l2_sync.sv",
       "rtl/stronsay_l2.sv",
       "tb/stronsay_l2_tb.sv"
     ],

@@ -99,6 +99,11 @@ window of two are the knobs if the workload falls short.
 Credits
 ~~~~~~~
 
+The bank's station credit returns at the grant, not when the entry is freed. A credit used at an announcement at edge
+5 then comes back for an announcement at edge 9, so four credits let a bank answer every cycle. Returned at the free,
+the loop is five cycles and a bank answers at most four responses in five, which cost the uniform stream about one
+request per cycle. A new tag for the granted entry cannot reach the hub before the edge after the entry is freed.
+
 .. list-table::
    :header-rows: 1
 
@@ -117,7 +122,7 @@ Credits
    * - bank to response station
      - bank
      - 4
-     - the station entry is sent to the port strip (``rsp_credit``)
+     - the station entry is granted to a port (``rsp_credit``), one cycle before the entry is freed
    * - response station to port buffer
      - port response arbiter
      - 4
