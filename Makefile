@@ -11,6 +11,7 @@ all:
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*/stages.mk))
+include checks/checks.mk
 
 all: $(PLACE_TARGETS)
 
@@ -20,3 +21,8 @@ FORCE:
 .PHONY: model
 model:
 	$(MAKE) -C model model
+
+# continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

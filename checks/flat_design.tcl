@@ -1,0 +1,20 @@
+# Flat design: the top's netlist with the partition's netlist in every copy, and their parasitics
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+foreach netlist [list $::env(TOP_NETLIST) $::env(PARTITION_NETLIST)] {
+  if {![file readable $netlist]} { utl::error CHK 1 "no netlist $netlist" }
+  read_verilog $netlist
+}
+link_design -hier $::env(TOP)
+
+unset -nocomplain ::env(SCAN_PORTS_FREE)
+read_sdc $::env(SDC)
+
+read_spef $::env(TOP_SPEF)
+set copies [get_cells -filter "ref_name == $::env(PARTITION)" *]
+if {![llength $copies]} { utl::error CHK 2 "no instance of $::env(PARTITION) in $::env(TOP)" }
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $::env(PARTITION_SPEF)
+}

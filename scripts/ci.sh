@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# CI steps: sign-off's function checks at both levels, the flow at full size as far as each
+# level goes, early sign-off on the placed layouts, and the floorplan checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# $1 name, rest the command; a step passes only on exit 0
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED"
+  fi
+  tail -n 25 "build/ci/$name.log"
+}
+
+# signoff: a SIGNOFF OPEN or PARTIAL exits 0; FAIL and ERROR do not
+step lock signoff lock
+step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/ci/signoff-l2_bank
+step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/ci/signoff-stronsay_l2
+
+# flow at full size, as far as each level goes today
+step flow-l2_bank make --no-print-directory ${CI_BANK_TARGET:-place-l2_bank}
+step flow-stronsay_l2 make --no-print-directory ${CI_TOP_TARGET:-place-stronsay_l2}
+
+# early sign-off on the placed layouts
+step early-l2_bank signoff run signoff/l2_bank.toml --early build/l2_bank/placed.def --out build/ci/early-l2_bank
+step early-stronsay_l2 signoff run signoff/stronsay_l2.toml --early build/stronsay_l2/placed.def --out build/ci/early-stronsay_l2
+
+# floorplan and scan targets
+step floorplan-l2_bank make --no-print-directory check-l2_bank
+step floorplan-stronsay_l2 make --no-print-directory check-stronsay_l2
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
