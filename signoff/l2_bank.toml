@@ -41,3 +41,32 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# the project's own checks, each seen to fail on a planted fault
+[[fault]]
+name = "slvt_over_limit"
+build = "for def in build/l2_bank/placed.def build/l2_bank/final.def; do [ -f $def ] && sed -i 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $def; done; true"
+command = "make check-slvt-l2_bank"
+says = "limit 28 %: FAIL"
+needs = ["build/l2_bank/placed.def", "build/l2_bank/final.def"]
+
+[[fault]]
+name = "outline_grown"
+build = "sed -i 's/^export CORE_AREA = .*/export CORE_AREA = 1.08 1.08 95.04 140.4/' flow/l2_bank/config.mk"
+command = "make check-util-l2_bank"
+says = "window 60 to 72 %): FAIL"
+needs = ["build/l2_bank/placed.def"]
+
+[[fault]]
+name = "no_clock_tree"
+build = "cd build/l2_bank && for stage in cts route final; do [ -f $stage.odb ] && cp place.odb $stage.odb; done; true"
+command = "make check-clock-l2_bank"
+says = "has no clock tree"
+needs = ["build/l2_bank/place.odb", "build/l2_bank/cts.odb", "build/l2_bank/route.odb", "build/l2_bank/final.odb"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "make check-scan-l2_bank && sed -i \"0,/\\.SE([^)]*)/s//.SE(1'b0)/\" build/checks/l2_bank/scan/l2_bank_*.v"
+command = "make check-scan-l2_bank"
+says = "SCAN FAIL"
+needs = ["build/l2_bank/final.odb"]

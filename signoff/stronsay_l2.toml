@@ -31,3 +31,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the project's own checks, each seen to fail on a planted fault
+[[fault]]
+name = "credit_not_reset"
+build = "sed -i '/credit_q <= CREDIT_BITS.(HUB_QUEUE_DEPTH);/d' rtl/l2_port_req.sv"
+command = "make xcheck"
+says = "XCHECK FAIL"
