@@ -5,8 +5,8 @@
 # row is two facing pairs, each a mirrored macro, an 8 um pin channel and a plain one. The
 # south row is the north row mirrored in y (R180 and MX), so that in both rows the read data
 # pins sit at the mouth of the channel, next to the logic band. No macro is turned by 90
-# degrees. The rows start at the west edge and fill the width, and the pin column on the
-# spine edge faces the logic band.
+# degrees. The rows end at the east edge, and the pin column on the west (spine) edge faces
+# the logic band.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,7 +35,8 @@ proc snap_down {value origin step} { expr {$origin + (($value - $origin) / $step
 # pairs abut back to back, where neither has pins: a gap narrower than the M4 spacing
 # between their obstructions would be a spacing fault.
 set xs {}
-set x [$core xMin]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set x [snap_down [expr {[$core xMax] - 4 * $macro_width - 2 * $channel}] [$core xMin] $site_width]
 foreach slot {0 1 2 3} {
   lappend xs $x
   set x [expr {$x + $macro_width + ($slot % 2 == 0 ? $channel : 0)}]

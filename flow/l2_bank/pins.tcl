@@ -1,6 +1,6 @@
-# Partition pins: one column on the spine edge (east in R0), M4
+# Partition pins: one column on the spine edge (west in R0), M4
 #
-# A mirrored copy (MY) moves the column to its west edge and keeps every y, so this one
+# A mirrored copy (MY) moves the column to its east edge and keeps every y, so this one
 # order along y serves both columns of banks. Each pin sits on an M4 track of the partition,
 # and the top places the partitions on a 2.16 um grid in y (M4 pitch and row height), which
 # puts the pins on its own M4 tracks in both orientations. The column, about 40 um long,
@@ -69,7 +69,7 @@ foreach bterm [$block getBTerms] {
 set centre [expr {([$die yMin] + [$die yMax]) / 2}]
 set span [expr {([llength $slots] - 1) * $pin_pitch}]
 set top_y [expr {$track_y0 + round(($centre + $span / 2.0 - $track_y0) / double($track_pitch)) * $track_pitch}]
-set edge_x [expr {[$die xMax] / double($dbu)}]
+set edge_x [expr {[$die xMin] / double($dbu)}]
 
 set slot 0
 foreach name $slots {
@@ -82,4 +82,4 @@ foreach name $slots {
 }
 
 set clock_y [expr {($top_y - [lsearch -exact $slots core_clk] * $pin_pitch) / double($dbu)}]
-utl::info FLW 903 "pins.tcl: [llength $placed] pins on M4 at the east edge over [format %.3f [expr {$span / double($dbu)}]] um, core_clk at y = [format %.3f $clock_y]"
+utl::info FLW 903 "pins.tcl: [llength $placed] pins on M4 at the west edge over [format %.3f [expr {$span / double($dbu)}]] um, core_clk at y = [format %.3f $clock_y]"
