@@ -41,9 +41,42 @@ lint = $(VERILATOR) --lint-only -Wall -f $(1) --top-module $(2)
 
 # equivalence: a reference written by gatesyn, proved against a netlist by eqcheck
 EQCHECK ?= eqcheck
-# $(call equivalence_reference,TOP,OUT,FILES)
-equivalence_reference = $(GATESYN) ref --top $(1) -o $(2) $(3)
-# $(call equivalence_check,JOB): run in the job's folder, with its inputs one folder below
+comma := ,
+space := $(eval) $(eval)
+# $(call equivalence_reference,TOP,OUT,FILES,LIBS,REMOVED_OUTPUTS)
+equivalence_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(4)) \
+  $(addprefix --remove-port ,$(5)) --findings $(2).findings -o $(2) $(3)
+# $(call netlist_without_outputs,NETLIST,COPY,OUTPUTS): the outputs become inner wires
+netlist_without_outputs = perl -0pe 's/^(module\s+\w+\s*\()(.*?)(\);)/$$1 . join(",", \
+  grep { !m{^\s*(?:$(subst $(space),|,$(strip $(3))))\s*$$} } split(m{,}, $$2)) . $$3/sme; \
+  s/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)($(subst $(space),|,$(strip $(3))))\s*;/$$1wire$$2$$3;/mg' $(1) > $(2)
+# $(call equivalence_job,JOB,TOP,LIBS,CLOCKS,CONSTANTS,HINTS), CONSTANTS as PORT=VALUE
+# Registers are paired by name and compared from the first frame, and a register may hold its
+# partner's complement. The control rule is off: it takes the scan multiplexer ahead of every
+# flop, whose select is held, for a data pin that may pulse.
+equivalence_job = { \
+  echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(3),'$(lib)')))]"; \
+  echo "registers: paired"; \
+  echo "polarity: either"; \
+  echo "controls: plain"; \
+  echo "control_rule: off"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(foreach clock,$(4),'$(clock)')))]"; \
+  echo "constants: {$(subst =,:$(space),$(subst $(space),$(comma)$(space),$(strip $(5))))}"; \
+  echo "hints: ['$(6)']"; \
+  echo "budget_wall_s: 1800"; \
+  echo "threads: $(FLOW_THREADS)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; \
+  } > $(1)
+# $(call equivalence_check,JOB): run in the job's folder, with its inputs one folder below and no
+# symbolic link on the way; only exit 0 is a proof
 equivalence_check = $(EQCHECK) --config $(1)
 EQUIVALENCE_VERSION = $(EQCHECK) --version
 SIMULATOR_VERSION = $(POPPY) --version
