@@ -265,6 +265,8 @@ def check_utilization(check, design, masters, targets, core):
         if component["place"] is None:
             check.faults.append(f"{name} is not placed")
             continue
+        if master["class"] == "CORE SPACER":
+            continue
         area += master["size"][0] * master["size"][1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100.0 * area / core_area
@@ -421,7 +423,7 @@ def check_scan(check, design, masters, targets):
                 found.append(("PIN", pin))
             elif instance in scan and pin == "SI":
                 found.append((instance, pin))
-            elif re.match(r"(BUF|INV|HB)", components[instance]["master"]) and instance not in seen:
+            elif re.match(r"(BUF|INV|CKINV|HB)", components[instance]["master"]) and instance not in seen:
                 seen.add(instance)
                 if (instance, "Y") in net_of:
                     found += through_buffers(net_of[(instance, "Y")], seen)

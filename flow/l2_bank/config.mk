@@ -62,11 +62,18 @@ export SCAN_CHAIN_CLOCKS = core_clk 4
 export SCAN_KEEP_OFF_CHAIN_END = *stage1_q*
 
 # clock tree
+# Skew stays within 20 ps, so that every register on a port path lies near the mean arrival.
+# The SRAMs are hung on the tree 40 ps ahead of that mean (cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BANK_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BANK_FLOW_DIR)/cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_MAX_SKEW = 20
+export SRAM_CLOCK_LEAD = 40
 export HOLD_SLACK_MARGIN = 5
 
 # reports
 export SKIP_REPORT_METRICS = 1
+
+# the router's own options for the settings above
+include $(PROJECT_DIR)/tools/pnr_options.mk

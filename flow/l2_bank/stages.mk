@@ -9,6 +9,7 @@ BANK := l2_bank
 BANK_BUILD := build/$(BANK)
 BANK_FLOW := flow/$(BANK)
 BANK_CONFIG := $(BANK_FLOW)/config.mk
+BANK_SETTINGS := $(BANK_CONFIG) $(TOOLS_DIR)/pnr_options.mk
 BANK_ORFS := $(BANK_BUILD)/orfs
 BANK_RESULTS := $(BANK_ORFS)/results/asap7/$(BANK)/base
 BANK_STAMPS := $(BANK_BUILD)/stamps
@@ -23,18 +24,28 @@ BANK_RTL = $(addprefix rtl/,l2_pkg.sv l2_clock_gate.sv l2_sram.sv l2_resv_table.
   l2_subbank.sv l2_bank_queue.sv l2_bank_rsp_queue.sv l2_bank.sv)
 BANK_SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF AO OA SIMPLE SEQ,\
   $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) $(ASAP7_LIB)/fakeram_256x64.lib
+# the same at the typical and the fast corner, for the final reports and the timing views
+bank_libs = $(foreach vt,LVT SLVT,$(foreach group,INVBUF AO OA SIMPLE SEQ,\
+  $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*))) $(ASAP7_LIB)/fakeram_256x64.lib
+BANK_TYPICAL_LIBS = $(call bank_libs,TT)
+BANK_FAST_LIBS = $(call bank_libs,FF)
 BANK_SYNTH_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x64.lef
 
 # inputs of each stage besides the database before it
 BANK_SYNTH_INPUTS = $(BANK_RTL) $(BANK_SDC) $(TOOLS_DIR)/synth.tcl
-BANK_FLOORPLAN_INPUTS = $(BANK_BUILD)/synth.v $(BANK_SDC) $(BANK_CONFIG) \
+BANK_FLOORPLAN_INPUTS = $(BANK_BUILD)/synth.v $(BANK_SDC) $(BANK_SETTINGS) \
   $(addprefix $(BANK_FLOW)/,pins.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
-BANK_PLACE_INPUTS = $(BANK_BUILD)/floorplan.odb $(BANK_SDC) $(BANK_CONFIG) $(BANK_FLOW)/scan_stitch.tcl
-BANK_CTS_INPUTS = $(BANK_BUILD)/place.odb $(BANK_SDC) $(BANK_CONFIG) $(addprefix $(BANK_FLOW)/,pre_cts.tcl cts.tcl)
-BANK_ROUTE_INPUTS = $(BANK_BUILD)/cts.odb $(BANK_SDC) $(BANK_CONFIG)
-BANK_FINAL_INPUTS = $(BANK_BUILD)/route.odb $(BANK_SDC) $(BANK_CONFIG)
-BANK_VIEW_INPUTS = $(BANK_BUILD)/place.odb $(BANK_SDC) $(BANK_FLOW)/abstract.tcl
+BANK_PLACE_INPUTS = $(BANK_BUILD)/floorplan.odb $(BANK_SDC) $(BANK_SETTINGS) $(BANK_FLOW)/scan_stitch.tcl
+BANK_CTS_INPUTS = $(BANK_BUILD)/place.odb $(BANK_SDC) $(BANK_SETTINGS) $(addprefix $(BANK_FLOW)/,pre_cts.tcl cts.tcl)
+BANK_ROUTE_INPUTS = $(BANK_BUILD)/cts.odb $(BANK_SDC) $(BANK_SETTINGS)
+BANK_ECO_INPUTS = $(BANK_BUILD)/route.odb $(BANK_SDC) $(BANK_SETTINGS) $(BANK_FLOW)/eco.tcl
+BANK_FINAL_INPUTS = $(BANK_BUILD)/eco.odb $(BANK_SDC) $(BANK_SETTINGS)
+BANK_VIEW_INPUTS = $(BANK_BUILD)/final.odb $(BANK_SDC) $(addprefix $(BANK_FLOW)/,abstract.tcl abstract.py) \
+  $(BANK_SYNTH_LIBS) $(BANK_TYPICAL_LIBS) $(BANK_FAST_LIBS)
+BANK_EQ_INPUTS = $(BANK_BUILD)/final.v $(BANK_RTL) $(BANK_SYNTH_LIBS) $(BANK_BUILD)/synth.v $(TOOLS_DIR)/tools.mk
+
+BANK_VIEWS = $(BANK_BUILD)/$(BANK).lef $(foreach corner,SS TT FF,$(BANK_BUILD)/$(BANK)_$(corner).lib)
 
 # The clock tree and the stages after it repair at the slow and the fast corner.
 BANK_LATE_SETTINGS = CORNERS="slow fast"
@@ -53,8 +64,8 @@ define bank_stage_from
 	cp $(1).sdc $(BANK_RESULTS)/$(2).sdc
 endef
 
-.PHONY: synth-$(BANK) floorplan-$(BANK) place-$(BANK) cts-$(BANK) route-$(BANK) final-$(BANK) \
-  views-$(BANK) picture-$(BANK) check-$(BANK) clean-$(BANK)
+.PHONY: synth-$(BANK) floorplan-$(BANK) place-$(BANK) cts-$(BANK) route-$(BANK) eco-$(BANK) final-$(BANK) \
+  views-$(BANK) eq-$(BANK) picture-$(BANK) check-$(BANK) clean-$(BANK)
 
 PLACE_TARGETS += place-$(BANK)
 
@@ -63,8 +74,10 @@ floorplan-$(BANK): $(BANK_BUILD)/floorplan.odb
 place-$(BANK): $(BANK_BUILD)/place.odb $(BANK_BUILD)/placed.def $(BANK_BUILD)/reports/place_summary.rpt
 cts-$(BANK): $(BANK_BUILD)/cts.odb
 route-$(BANK): $(BANK_BUILD)/route.odb
-final-$(BANK): $(BANK_BUILD)/final.odb
-views-$(BANK): $(BANK_BUILD)/$(BANK).lef $(BANK_BUILD)/$(BANK)_SS.lib
+eco-$(BANK): $(BANK_BUILD)/eco.odb
+final-$(BANK): $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.png $(BANK_BUILD)/reports/final_summary.rpt
+views-$(BANK): $(BANK_VIEWS)
+eq-$(BANK): $(BANK_BUILD)/eq/equivalent
 picture-$(BANK): $(BANK_BUILD)/placed.png
 
 # stamps
@@ -79,10 +92,14 @@ $(BANK_STAMPS)/cts: $(BANK_BUILD)/place.odb FORCE
 	$(call content_stamp,$@,$(BANK_CTS_INPUTS),$(BANK_LATE_SETTINGS) $(shell $(PNR_VERSION)))
 $(BANK_STAMPS)/route: $(BANK_BUILD)/cts.odb FORCE
 	$(call content_stamp,$@,$(BANK_ROUTE_INPUTS),$(BANK_LATE_SETTINGS) $(shell $(PNR_VERSION)))
-$(BANK_STAMPS)/final: $(BANK_BUILD)/route.odb FORCE
+$(BANK_STAMPS)/eco: $(BANK_BUILD)/route.odb FORCE
+	$(call content_stamp,$@,$(BANK_ECO_INPUTS),$(BANK_LATE_SETTINGS) $(shell $(PNR_VERSION)))
+$(BANK_STAMPS)/final: $(BANK_BUILD)/eco.odb FORCE
 	$(call content_stamp,$@,$(BANK_FINAL_INPUTS),$(BANK_LATE_SETTINGS) $(shell $(PNR_VERSION)))
-$(BANK_STAMPS)/views: $(BANK_BUILD)/place.odb FORCE
+$(BANK_STAMPS)/views: $(BANK_BUILD)/final.odb FORCE
 	$(call content_stamp,$@,$(BANK_VIEW_INPUTS),$(shell $(PNR_VERSION)))
+$(BANK_STAMPS)/eq: $(BANK_BUILD)/final.odb FORCE
+	$(call content_stamp,$@,$(BANK_EQ_INPUTS),$(shell $(EQUIVALENCE_VERSION)) $(shell $(SYNTHESIS_VERSION)))
 
 # synthesis
 $(BANK_BUILD)/synth.v: $(BANK_STAMPS)/synth
@@ -117,7 +134,7 @@ $(BANK_BUILD)/reports/place_summary.rpt: $(BANK_BUILD)/place.odb $(BANK_FLOW)/re
 	  $(call pnr_script,$(BANK_FLOW)/report_place.tcl,$(BANK_BUILD)/report_place.log)
 	@cat $@
 
-# clock tree, routing and final stages, at the slow and fast corners
+# clock tree, routing, ECO and final stages, at the slow and fast corners
 $(BANK_BUILD)/cts.odb: $(BANK_STAMPS)/cts
 	$(call bank_stage_from,$(BANK_BUILD)/place,3_place)
 	$(call pnr_flow,$(BANK_CONFIG),$(BANK_ORFS),$(BANK_BUILD)/synth.v,do-cts,$(BANK_LATE_SETTINGS))
@@ -130,27 +147,86 @@ $(BANK_BUILD)/route.odb: $(BANK_STAMPS)/route
 	cp $(BANK_RESULTS)/5_route.odb $@
 	cp $(BANK_RESULTS)/5_route.sdc $(BANK_BUILD)/route.sdc
 
-$(BANK_BUILD)/final.odb: $(BANK_STAMPS)/final
+# the last setup and hold misses on extracted wires, as a database of its own
+$(BANK_BUILD)/eco.odb: $(BANK_STAMPS)/eco
 	$(call bank_stage_from,$(BANK_BUILD)/route,5_route)
-	$(call pnr_flow,$(BANK_CONFIG),$(BANK_ORFS),$(BANK_BUILD)/synth.v,do-finish,$(BANK_LATE_SETTINGS))
-	cp $(BANK_RESULTS)/6_final.odb $@
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/final.gds
-	DATABASE=$(abspath $@) DEF=$(abspath $(BANK_BUILD)/final.def) $(call pnr_script,flow/write_def.tcl,$(BANK_BUILD)/final_def.log)
+	rm -f $(BANK_RESULTS)/5_eco.odb
+	$(call pnr_flow,$(BANK_CONFIG),$(BANK_ORFS),$(BANK_BUILD)/synth.v,run,$(BANK_LATE_SETTINGS) \
+	  RUN_SCRIPT=$(abspath $(BANK_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco) > $(BANK_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(BANK_BUILD)/eco.log; exit 1; }
+	@cat $(BANK_ORFS)/reports/asap7/$(BANK)/base/eco_slack.rpt
+	cp $(BANK_RESULTS)/5_eco.odb $@
+	cp $(BANK_BUILD)/route.sdc $(BANK_BUILD)/eco.sdc
 
-# abstract and SS timing view of the placed partition, for the top; the view's SDC has no
-# driving cell, which the timing model would count into every arc
-$(BANK_BUILD)/$(BANK).lef $(BANK_BUILD)/$(BANK)_SS.lib &: $(BANK_STAMPS)/views
+# final database, DEF, netlist and GDS, the kit's cells merged in; the SRAM macro has no layout
+# in the kit and stays an empty cell
+$(BANK_BUILD)/final.odb: $(BANK_STAMPS)/final
+	$(call bank_stage_from,$(BANK_BUILD)/eco,5_route)
+	rm -f $(BANK_RESULTS)/6_*
+	$(call pnr_flow,$(BANK_CONFIG),$(BANK_ORFS),$(BANK_BUILD)/synth.v,do-finish do-gds,$(BANK_LATE_SETTINGS))
+	cp $(BANK_RESULTS)/6_final.def $(BANK_BUILD)/final.def
+	cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/final.v
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/final.gds
+	cp $(BANK_RESULTS)/6_final.odb $@
+
+$(BANK_BUILD)/final.def $(BANK_BUILD)/final.v $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb
+
+# final timing in functional mode at SS and FF, and in shift mode at FF, each in a session of its own
+BANK_SHIFT_SDC := constraints/$(BANK)/shift.sdc
+bank_final_report = DATABASE=$(abspath $(BANK_BUILD)/final.odb) REPORTS=$(abspath $(BANK_BUILD)/reports) \
+  MODE_SDC=$(abspath $(1)) CORNER=$(2) LIBS="$(3)" PLATFORM_DIR=$(ASAP7) \
+  $(call pnr_script,$(BANK_FLOW)/report_final.tcl,$(BANK_BUILD)/reports/final_$(2)_$(notdir $(1)).log)
+
+$(BANK_BUILD)/reports/final_summary.rpt: $(BANK_BUILD)/final.odb $(BANK_FLOW)/report_final.tcl $(BANK_SDC) $(BANK_SHIFT_SDC)
+	@mkdir -p $(@D)
+	$(call bank_final_report,$(BANK_SDC),SS,$(BANK_SYNTH_LIBS))
+	$(call bank_final_report,$(BANK_SDC),FF,$(BANK_FAST_LIBS))
+	$(call bank_final_report,$(BANK_SHIFT_SDC),FF,$(BANK_FAST_LIBS))
+	cat $(@D)/final_func_SS.rpt $(@D)/final_func_FF.rpt $(@D)/final_shift_FF.rpt > $@
+	@cat $@
+
+# abstract and timing views of the routed partition, for the top, one corner in each session;
+# the views' SDC has no driving cell, which the timing model would count into every arc
+bank_view = DATABASE=$(abspath $(BANK_BUILD)/final.odb) VIEW_SDC=$(abspath $(BANK_BUILD)/view.sdc) \
+  CORNER=$(1) LIBS="$(2)" LIB=$(abspath $(BANK_BUILD)/$(BANK)_$(1).lib) SPEF=$(abspath $(BANK_BUILD)/views/$(1).spef) \
+  PLATFORM_DIR=$(ASAP7) $(3) $(call pnr_script,$(BANK_FLOW)/abstract.tcl,$(BANK_BUILD)/views/$(1).log)
+
+$(BANK_VIEWS) &: $(BANK_STAMPS)/views
+	@mkdir -p $(BANK_BUILD)/views
 	sed '/set_driving_cell/d' $(BANK_SDC) > $(BANK_BUILD)/view.sdc
-	DATABASE=$(abspath $(BANK_BUILD)/place.odb) VIEW_SDC=$(abspath $(BANK_BUILD)/view.sdc) \
-	  LIBS="$(BANK_SYNTH_LIBS)" LEF=$(abspath $(BANK_BUILD)/$(BANK).lef) LIB=$(abspath $(BANK_BUILD)/$(BANK)_SS.lib) \
-	  PLATFORM_DIR=$(ASAP7) $(call pnr_script,$(BANK_FLOW)/abstract.tcl,$(BANK_BUILD)/views.log)
+	$(call bank_view,SS,$(BANK_SYNTH_LIBS),LEF=$(abspath $(BANK_BUILD)/views/blocked.lef))
+	$(call bank_view,TT,$(BANK_TYPICAL_LIBS))
+	$(call bank_view,FF,$(BANK_FAST_LIBS))
+	$(PYTHON) $(BANK_FLOW)/abstract.py $(BANK_BUILD)/views/blocked.lef $(BANK_BUILD)/$(BANK).lef
+
+# equivalence of the final netlist with the RTL in functional mode: scan_en and test_mode held
+# at 0, and the scan outputs off both sides. The checker refuses a path through a symbolic link.
+BANK_EQ := $(BANK_BUILD)/eq
+$(BANK_EQ)/equivalent: $(BANK_STAMPS)/eq
+	rm -rf $(BANK_EQ)
+	mkdir -p $(BANK_EQ)/in
+	$(call equivalence_reference,$(BANK),$(BANK_EQ)/in/ref.v,$(BANK_RTL),$(BANK_SYNTH_LIBS),scan_out) \
+	  > $(BANK_EQ)/reference.log 2>&1 || { tail -5 $(BANK_EQ)/reference.log; exit 1; }
+	$(call netlist_without_outputs,$(BANK_BUILD)/final.v,$(BANK_EQ)/in/net.v,scan_out)
+	cp -r $(BANK_BUILD)/synth/stages $(BANK_EQ)/in/stages
+	$(call equivalence_job,$(BANK_EQ)/job.yaml,$(BANK),$(BANK_SYNTH_LIBS),core_clk,scan_en=0 test_mode=0,in/stages)
+	cd "$$(realpath $(BANK_EQ))" && $(call equivalence_check,job.yaml) > check.log 2>&1 \
+	  || { tail -3 check.log; exit 1; }
+	@tail -1 $(BANK_EQ)/check.log
+	touch $@
 
 $(BANK_BUILD)/placed.png: $(BANK_BUILD)/placed.def flow/picture.tcl
 	DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(BANK_SYNTH_LEFS)" $(call picture_script,flow/picture.tcl,$(BANK_BUILD)/picture.log)
 
-# floorplan and scan targets on the placed design
-check-$(BANK): $(BANK_BUILD)/placed.def
+$(BANK_BUILD)/final.png: $(BANK_BUILD)/final.odb flow/picture.tcl
+	DEF=$(abspath $(BANK_BUILD)/final.def) IMAGE=$(abspath $@) LEFS="$(BANK_SYNTH_LEFS)" \
+	  $(call picture_script,flow/picture.tcl,$(BANK_BUILD)/final_picture.log)
+
+# floorplan and scan targets on the placed and the final design, and pins open in the abstract
+check-$(BANK): $(BANK_BUILD)/placed.def $(BANK_BUILD)/final.def $(BANK_BUILD)/$(BANK).lef
 	$(PYTHON) flow/check_floorplan.py $(BANK_FLOW)/floorplan_targets.toml
+	$(PYTHON) flow/check_floorplan.py $(BANK_FLOW)/floorplan_targets.toml --def $(BANK_BUILD)/final.def
+	$(PYTHON) $(BANK_FLOW)/abstract.py --check $(BANK_BUILD)/$(BANK).lef
 
 clean-$(BANK):
 	rm -rf $(BANK_BUILD)
