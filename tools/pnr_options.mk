@@ -6,3 +6,7 @@
 ifneq ($(CTS_MAX_SKEW),)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW)
 endif
+
+# The router keeps nets to a range of layers by a command of its own, which the flow's scripts
+# reach through this hook.
+export NET_LAYERS_TCL = $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/net_layers.tcl

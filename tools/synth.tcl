@@ -27,6 +27,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Modules named in SYNTH_KEEP_MODULES give their path to every cell inside them, in a flat netlist.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_flatten_separator .
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
@@ -39,4 +45,4 @@ report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/timing.rpt
 report_estimate -path_count 10 > $out_dir/estimate.rpt
 
-write_netlist $out_dir/$top.v
+write_netlist -flat -paths $out_dir/$top.v
