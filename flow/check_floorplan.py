@@ -122,7 +122,7 @@ def unescape(name):
 def read_def(path):
     header, sections = def_sections(read_text(path))
     design = {"units": None, "die": None, "tracks": {}, "rows": [],
-              "components": {}, "pins": {}, "nets": {}, "layers_used": set()}
+              "components": {}, "pins": {}, "nets": {}, "layers_used": set(), "supply_layers_used": set()}
     for words in header:
         if words[0] == "UNITS":
             design["units"] = float(words[3])
@@ -162,7 +162,8 @@ def read_def(path):
             elif word in ("PLACED", "FIXED"):
                 pin["place"] = (float(words[index + 2]) / scale, float(words[index + 3]) / scale, words[index + 5])
         design["pins"][name] = pin
-        design["layers_used"].update(layer for layer, _ in pin["layers"])
+        used = "supply_layers_used" if pin["use"] in ("POWER", "GROUND") else "layers_used"
+        design[used].update(layer for layer, _ in pin["layers"])
 
     for section in ("NETS", "SPECIALNETS"):
         for words in sections.get(section, []):
@@ -176,12 +177,13 @@ def read_def(path):
                 index += 4
             for position, word in enumerate(words):
                 if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and position + 1 < len(words):
-                    design["layers_used"].add(words[position + 1])
+                    design["supply_layers_used" if section == "SPECIALNETS" else "layers_used"].add(words[position + 1])
             if section == "NETS":
                 design["nets"][name] = connections
-    for name in design["layers_used"].copy():
-        if not re.fullmatch(r"[A-Za-z]+\d+|Pad", name):
-            design["layers_used"].discard(name)
+    for key in ("layers_used", "supply_layers_used"):
+        for name in design[key].copy():
+            if not re.fullmatch(r"[A-Za-z]+\d+|Pad", name):
+                design[key].discard(name)
     return design
 
 
@@ -377,6 +379,17 @@ def check_macros(check, design, masters, targets, core):
             check.expect(partner is not None, f"macro {name} faces {partner} across its pin channel",
                          f"macro {name} (pins {side}) has no macro facing it across a {low} to {high} um channel")
 
+    if "column_channel_um" in targets:
+        low, high = targets["column_channel_um"]
+        for name, box in boxes.items():
+            gaps = [other_box[1] - box[3] for other, other_box in boxes.items()
+                    if other != name and other_box[1] >= box[3] - 1e-6
+                    and overlaps((box[0], 0, box[2], 1), (other_box[0], 0, other_box[2], 1))]
+            if gaps:
+                gap = min(gaps)
+                check.expect(low <= gap <= high, f"channel above {name} {gap:.3f} um",
+                             f"channel above {name} is {gap:.3f} um, outside {low} to {high}")
+
     halo_x, halo_y = targets["keepout_um"]
     for name, component in design["components"].items():
         if name in macros or component["place"] is None:
@@ -442,8 +455,9 @@ def check_scan(check, design, masters, targets):
                 return clock_root(net_of[(instance, pin)], depth + 1)
         return instance
 
-    on_chain, lengths = set(), []
-    for chain in range(targets["chains"]):
+    on_chain, lengths = set(), {}
+    first = targets.get("first_chain", 0)
+    for chain in range(first, first + targets["chains"]):
         start = f"{targets['in_port']}[{chain}]"
         end = f"{targets['out_port']}[{chain}]"
         if start not in design["pins"] or end not in design["pins"]:
@@ -476,13 +490,14 @@ def check_scan(check, design, masters, targets):
                      f"chain {chain} mixes clocks {sorted(map(str, clocks))}")
         if members and any(fnmatch.fnmatchcase(members[-1], pattern) for pattern in targets.get("keep_off_end", [])):
             check.faults.append(f"chain {chain} ends on {members[-1]}")
-        lengths.append(len(members))
+        key = tuple(sorted(map(str, clocks))) if targets.get("balance_by_clock") else ()
+        lengths.setdefault(key, []).append(len(members))
     missing = scan - on_chain
     check.expect(not missing, f"every one of {len(scan)} scan flops is on a chain",
                  f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")
-    if lengths:
-        check.expect(max(lengths) - min(lengths) <= targets["balance"], f"chain lengths {lengths}",
-                     f"chain lengths {lengths} differ by more than {targets['balance']}")
+    for key, group in lengths.items():
+        check.expect(max(group) - min(group) <= targets["balance"], f"chain lengths {list(key)} {group}",
+                     f"chain lengths {list(key)} {group} differ by more than {targets['balance']}")
 
 
 def check_layers(check, design, layers, targets, settings):
@@ -494,6 +509,13 @@ def check_layers(check, design, layers, targets, settings):
         raise CannotRun(f"no routing layer {top} in the LEF")
     above = [layer for layer in design["layers_used"] if layer in layers and layers.index(layer) > layers.index(top)]
     check.expect(not above, f"no shape above {top}", f"shapes on {sorted(above)}, above {top}")
+    supply_top = targets.get("top_supply_layer", top)
+    supply_above = [layer for layer in design["supply_layers_used"]
+                    if layer in layers and layers.index(layer) > layers.index(supply_top)]
+    check.expect(not supply_above, f"no supply shape above {supply_top}",
+                 f"supply shapes on {sorted(supply_above)}, above {supply_top}")
+    if "top_supply_layer" not in targets:
+        above += [layer for layer in design["supply_layers_used"] if layer in layers and layers.index(layer) > layers.index(top)]
     below = [layer for layer in design["layers_used"] if layer in layers and layers.index(layer) < layers.index(bottom)]
     check.expect(not below or bottom == layers[0], f"no shape below {bottom}", f"shapes on {sorted(below)}")
 
@@ -510,6 +532,8 @@ def main(argv):
         settings = read_settings(path_of(targets["config"]))
         design = read_def(def_path)
         core_area = [float(value) for value in settings.get("CORE_AREA", "").split()]
+        if targets["outline"].get("core_from_def"):
+            core_area = [value / design["units"] for value in design["die"]]
         if len(core_area) != 4:
             raise CannotRun("config.mk gives no CORE_AREA")
 

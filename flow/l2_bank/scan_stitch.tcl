@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
 }
 
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set chain 0
+set chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 foreach {clock count} $::env(SCAN_CHAIN_CLOCKS) {
   if {![dict exists $by_clock $clock]} { utl::error FLW 931 "scan_stitch.tcl: no scan flop on $clock" }
   set flops [dict get $by_clock $clock]
