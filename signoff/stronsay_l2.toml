@@ -32,6 +32,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# drivers and loads of every port; the shift mode's budgets for the scan ports and the core
+# and register ports, which carry no function while shifting
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2
+
 # the project's own checks, each seen to fail on a planted fault
 [[fault]]
 name = "credit_not_reset"

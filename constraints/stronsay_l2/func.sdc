@@ -1,0 +1,80 @@
+# stronsay_l2 functional mode (ps, fF)
+
+# clocks
+create_clock -name core_clk -period 833 [get_ports core_clk]
+create_clock -name fabric_clk -period 3333 [get_ports fabric_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# mode
+# The layout flow sets SCAN_PORTS_FREE and leaves scan_en free, so that the chains get their hold repair
+# with the functional paths.
+if {![info exists ::env(SCAN_PORTS_FREE)]} {
+  # Scan shift is off in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+}
+# The reset bypass of test mode is off in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core ports
+set core_clock [at_mean_arrival core_clk]
+set core_inputs [get_ports -filter "direction == input" {req_* rsp_*}]
+set core_outputs [get_ports -filter "direction == output" {req_* rsp_*}]
+set_input_delay {*}$core_clock -max 330 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 375 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# AHB-Lite register port
+set fabric_clock [at_mean_arrival fabric_clk]
+set ahb_inputs [get_ports -filter "direction == input" {ahb_*}]
+set ahb_outputs [get_ports -filter "direction == output" {ahb_*}]
+set_input_delay {*}$fabric_clock -max 1500 $ahb_inputs
+set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
+set_output_delay {*}$fabric_clock -max 1500 $ahb_outputs
+set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
+
+# resets
+set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_clock 0 [get_ports fabric_rst_n]
+# Both resets assert asynchronously and are released through a two-flop synchronizer. The asserted core_rst_n
+# also forces req_ready and rsp_valid low through a gate, and fabric_rst_n holds the AHB outputs idle. These
+# paths are bounded to one period of the reset's own clock instead of being timed against an edge.
+set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 3333 -ignore_clock_latency -from [get_ports fabric_rst_n]
+# The synchronizers take the metastability of a release, so the hold checks from the reset pins are dropped.
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# scan ports
+# The delays keep every scan port constrained. Scan data moves only while scan_en is 1, which the shift mode
+# times at its own period.
+set_input_delay {*}$core_clock -max 330 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 375 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# In this mode the chains' ports carry nothing that is used, and their wires run from mid-south to every bank.
+# The false paths keep to the core clock; the register block's fabric chain keeps the crossing bound below.
+set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -to [get_ports scan_out*]
+
+# clock crossings
+# The register block moves requests and acknowledges between the two clocks through l2_sync synchronizers,
+# and the handshake holds each data word stable until it is sampled. The crossings are bounded to one core
+# period, so that a word settles before its synchronized request can be seen.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# The synchronizers take the metastability, so the crossings need no hold checks.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -1,0 +1,45 @@
+# stronsay_l2 scan shift mode (ps, fF)
+
+# clocks
+# The tester drives both clocks from one source with the same edges while it shifts, so paths between them
+# are timed as synchronous here.
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+create_clock -name fabric_clk -period 5000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# mode
+# Every scan flop takes its scan input, every clock gate is open, and the resets reach the registers
+# straight from their pins so that the tester controls them.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core clock ports
+set core_clock [at_mean_arrival core_clk]
+set core_inputs [get_ports -filter "direction == input" {req_* rsp_* core_rst_n scan_in*}]
+set core_outputs [get_ports -filter "direction == output" {req_* rsp_* scan_out*}]
+set_input_delay {*}$core_clock -max 1000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 1000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# fabric clock ports
+set fabric_clock [at_mean_arrival fabric_clk]
+set fabric_inputs [get_ports -filter "direction == input" {ahb_* fabric_rst_n}]
+set fabric_outputs [get_ports -filter "direction == output" {ahb_*}]
+set_input_delay {*}$fabric_clock -max 1000 $fabric_inputs
+set_input_delay {*}$fabric_clock -min 0 $fabric_inputs
+set_output_delay {*}$fabric_clock -max 1000 $fabric_outputs
+set_output_delay {*}$fabric_clock -min 0 $fabric_outputs

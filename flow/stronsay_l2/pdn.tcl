@@ -1,0 +1,33 @@
+# Top power grid: rails and M5 straps for the spine and strips, M8 and M9 from the bump array
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Via cut pitches that the ASAP7 rules need above M5: V5 to V7 at 0.078 um would do, but one pitch serves the
+# whole stack from M5 to M8, so it takes the V8 figure of 0.114 um.
+set stack_cut_pitch 0.114
+
+# spine and strips
+# M6 and M7 carry no straps, only the via stacks from M8 down to M5, to keep them for the spine's buses.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.552 -pitch 5.4 -offset 2.7 -extend_to_boundary
+
+# bump straps
+# Each rail has a bump every 50 um on M9. M8 runs across at 21.6 um per pair, which leaves most of M6 to signals
+# where its via stacks come down.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 11.7 -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $stack_cut_pitch
+
+# partitions
+# Each l2_bank brings its supply out on M5 straps, which meet the top's M8 straps in via stacks.
+define_pdn_grid -macro -cells l2_bank -name bank -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch $stack_cut_pitch
