@@ -70,3 +70,8 @@ build = "make check-scan-l2_bank && sed -i \"0,/\\.SE([^)]*)/s//.SE(1'b0)/\" bui
 command = "make check-scan-l2_bank"
 says = "SCAN FAIL"
 needs = ["build/l2_bank/final.odb"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition keeps the full test interface of its level; its reset arrives already synchronized from the top, whose own test_mode bypasses the synchronizer, and scan_en drives the clock gates' test enable"
