@@ -56,14 +56,26 @@
   "bench": {
     "top": "stronsay_l2_tb",
     "files": [
+      "tb/l2_ref_model.sv",
       "tb/stronsay_l2_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=opcodes"
-    ]
+      "+test=opcodes",
+      "+test=hazards",
+      "+test=resv",
+      "+test=latency",
+      "+test=hot_atomic",
+      "+test=workload",
+      "+test=backpressure",
+      "+test=regs",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/l2_ref_model.sv",

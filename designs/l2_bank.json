@@ -44,6 +44,7 @@
       "rtl/l2_rsp_xbar.sv",
       "rtl/l2_sync.sv",
       "rtl/stronsay_l2.sv",
+      "tb/l2_ref_model.sv",
       "tb/stronsay_l2_tb.sv"
     ],
     "inc": [],
@@ -51,8 +52,19 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=opcodes"
-    ]
+      "+test=opcodes",
+      "+test=hazards",
+      "+test=resv",
+      "+test=latency",
+      "+test=hot_atomic",
+      "+test=workload",
+      "+test=backpressure",
+      "+test=regs",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/l2_ref_model.sv",
