@@ -9,4 +9,4 @@ endif
 
 # The router keeps nets to a range of layers by a command of its own, which the flow's scripts
 # reach through this hook.
-export NET_LAYERS_TCL = $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/net_layers.tcl
+export NET_LAYERS_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/net_layers.tcl

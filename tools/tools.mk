@@ -80,3 +80,6 @@ equivalence_job = { \
 equivalence_check = $(EQCHECK) --config $(1)
 EQUIVALENCE_VERSION = $(EQCHECK) --version
 SIMULATOR_VERSION = $(POPPY) --version
+
+# the testbench's four-state runs: the command up to the plusargs
+FOUR_STATE_SIM = $(call simulate,tb/files.f,stronsay_l2_tb,1)
