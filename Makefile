@@ -26,3 +26,11 @@ model:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# the testbench on the RTL, two-state and four-state
+.PHONY: bench bench-four-state
+bench:
+	tb/run.sh
+
+bench-four-state:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh --four-state
