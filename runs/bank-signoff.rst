@@ -1,0 +1,47 @@
+Partition sign-off
+==================
+
+Run bank-signoff-1 is the first whole sign-off of ``l2_bank`` that passed: 28 checks passed, six were not applicable
+(no frozen design, no antenna rules in the kit, no rebuilt views, no hardened block inside, no goals of its own, and
+the first record). The excerpt of its verdicts is in ``l2_bank-signoff-1.txt`` beside this file, and its figures are in
+``signoff.csv``. The same final DEF came out of a clean checkout, byte for byte.
+
+The trial route before it had missed setup by 12.9 ps on the path from the SRAM's read data through the ALU into the
+result register, and needed 1,351 hold buffers. The SRAM clocks arrived 80 to 100 ps after the registers with 95 ps of
+slew, because a single buffer at the pin-channel mouth drove the 42 um of wire to the macro's clock pin. The clock tree
+script now gives each SRAM its own BUFx12 at the mouth, tapped on the way up the tree about 40 ps ahead of the
+registers' mean arrival, which is useful skew for the read path. The SRAMs are not counted in the port-register mean,
+so the offset of registers on port paths stayed at 9.6 ps (limit 41.65 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial route
+     - bank-signoff-1
+   * - Setup slack, SS
+     - -12.9 ps (router's own timer)
+     - +32.1 ps
+   * - Hold slack, FF
+     - not read
+     - +6.8 ps
+   * - Hold buffers
+     - 1,351
+     - 1,160 (932 of them on scan inputs)
+   * - Router violations
+     - 0
+     - 0
+   * - Cells placed
+     - not read
+     - 9,786
+   * - Static IR drop
+     - not run
+     - 0.27% (limit 1%)
+   * - Power
+     - not run
+     - 55.6 mW, 51 of it in the SRAMs
+
+The SRAM timing rests on the macro's typical-only view, so the setup figure through it is an estimate. The kit ships
+no GDS for the fakeram macro, so the merged GDS holds it as an empty cell and DRC and LVS see it by its LEF pins.
+Equivalence of the final netlist with the RTL was proved with the scan enable held at 0 and the scan outputs left out,
+with register polarity free and without the glitch rule, so glitches are not checked.
