@@ -277,7 +277,8 @@ Requests that meet
    * - Same-word atomics from one port, one per cycle
      - a new one is accepted every cycle and the bank answers one per cycle (hot-atomic spacing 1)
    * - Atomic to X, atomic to Y in the same sub-bank, atomic to X, in three consecutive cycles
-     - the third sees the first's result
+     - the third sees the first's result; with no other traffic the three are answered in three consecutive cycles,
+       since a request that follows a pending write to its word within two cycles never waits for the SRAM port
    * - Two ports, same word, same cycle
      - free order; each sees the other's effect or not according to that order, and the word ends as that order gives
    * - Two ports, same bank, different words
