@@ -27,12 +27,16 @@ step() {
 
 # signoff: a SIGNOFF OPEN or PARTIAL exits 0; FAIL and ERROR do not
 step lock signoff lock
-step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/ci/signoff-l2_bank
-step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/ci/signoff-stronsay_l2
+step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-l2_bank
+step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-stronsay_l2
 
-# flow at full size, as far as each level goes today
-step flow-l2_bank make --no-print-directory ${CI_BANK_TARGET:-place-l2_bank}
-step flow-stronsay_l2 make --no-print-directory ${CI_TOP_TARGET:-place-stronsay_l2}
+# flow at full size: the partition through routing and its views, the top through placement
+step flow-l2_bank make --no-print-directory final-l2_bank views-l2_bank
+step gate-l2_bank python3 -B scripts/flow_gate.py l2_bank build/l2_bank/reports/final_summary.rpt \
+  build/l2_bank/orfs/logs/asap7/l2_bank/base/5_2_route.json
+step equivalence-l2_bank make --no-print-directory eq-l2_bank
+step flow-stronsay_l2 make --no-print-directory place-stronsay_l2
+step gate-stronsay_l2 python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/place_summary.rpt -
 
 # early sign-off on the placed layouts
 step early-l2_bank signoff run signoff/l2_bank.toml --early build/l2_bank/placed.def --out build/ci/early-l2_bank
@@ -41,6 +45,15 @@ step early-stronsay_l2 signoff run signoff/stronsay_l2.toml --early build/strons
 # floorplan and scan targets
 step floorplan-l2_bank make --no-print-directory check-l2_bank
 step floorplan-stronsay_l2 make --no-print-directory check-stronsay_l2
+
+# own checks on what the flow left
+step slvt-l2_bank make --no-print-directory check-slvt-l2_bank
+step slvt-stronsay_l2 make --no-print-directory check-slvt-stronsay_l2
+step utilization-l2_bank make --no-print-directory check-util-l2_bank
+step clock-l2_bank make --no-print-directory check-clock-l2_bank
+step scan-l2_bank make --no-print-directory check-scan-l2_bank
+step scan-stronsay_l2 make --no-print-directory check-scan-stronsay_l2
+step reset-xcheck make --no-print-directory xcheck
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
