@@ -34,3 +34,8 @@ bench:
 
 bench-four-state:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" tb/run.sh --four-state
+
+# the README's small picture, made from the top's placed layout picture
+doc/images/stronsay_l2_placed.png: build/stronsay_l2/placed.png
+	mkdir -p $(dir $@)
+	convert $< -resize 300x $@

@@ -1,0 +1,68 @@
+# Stronsay-L2
+
+Stronsay-L2 is the shared level-2 memory of a 16-core DSP cluster in ASAP7 at 1.2 GHz. It holds 128 KiB in 64
+SRAMs of 256 x 64 bits, spread over eight banks, and executes atomic operations (add, logic ops, signed and unsigned
+min and max, swap, saturating packed add, 32-bit compare-and-swap, LR and SC) next to the memory. Sixteen core ports
+with valid/ready request and response channels sit on the north and south edges, and an AHB-Lite register port on the
+fabric clock at mid-north. The top level `stronsay_l2` holds the port strips, the hub with both crossbars, the
+reservation broadcast and the register block; the partition `l2_bank` is hardened once and placed eight times as four
+mirrored pairs around the spine.
+
+<img src="doc/images/stronsay_l2_placed.png" width="150" alt="placed top level: eight partitions around the spine">
+
+The design is **not signed off**. The partition `l2_bank` passes sign-off; the top level is placed but not yet
+routed, and its own logic is over its cell ceiling. The open items are in `signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS, partition | 833 ps | setup +32.1 ps SS, hold +6.8 ps FF, routed | bank-signoff-1, 859222d |
+| Core clock at SS, top | 833 ps | setup +47.3 ps placed, ideal clocks; not routed | top-place-2, 326fc1b |
+| Uncontended load latency | at most 8 cycles | 8 at every port and bank | bench run latency, 859222d |
+| Same-address atomic spacing | 1 cycle | 1 | bench run hot_atomic, 859222d |
+| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | bench run workload, 859222d |
+| SLVT share | at most 28% of cells | 3.0% partition (routed), 16.6% top (placed) | bank-signoff-1; top-place-2 |
+| Partition outline | aspect 1 to 1.5, 66% at the start | 86.832 x 129.6 um, aspect 1.49, 65.9% | bank-place-2, 0b0f3d5 |
+| Channels between partitions | at most 8 um | 2.16 um | top-place-2, 326fc1b |
+| Static IR drop | 1% partition, 2% top | 0.27% partition; top not run | bank-signoff-1 |
+| Top's own logic | at most 72,000 cells | 92,508 synthesized (miss) | top-place-2, 326fc1b |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` not run | bank-signoff-1 |
+
+Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
+flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
+
+## Building
+
+The project needs the sign-off command `signoff`, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
+the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which
+tool runs each step.
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: sign-off's function checks at both levels, the flow at full size, early sign-off, the floorplan and own checks |
+| `make bench` | the testbench's eleven runs on the RTL |
+| `make place-stronsay_l2` | both levels from RTL: the partition to its routed views, the top to placement |
+| `make final-l2_bank` | the partition through routing to its final database and GDS |
+| `make model` | the Murphi models (not in CI; needs Debian's rumur) |
+| `make checks` | the project's own checks on what the flow left |
+
+`build/` holds every result and is never committed. Each stage keeps its database and is redone only when the
+content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `l2_pkg.sv` holds the sizes, with `SUBBANKS` = 2 |
+| `sim/` | simulation models of the SRAM macro and the clock gate |
+| `tb/` | the self-checking testbench and the reference model |
+| `model/` | Murphi models of the sub-bank pipeline and the reservation messages |
+| `constraints/` | SDC for each level and mode (`func`, `shift`) |
+| `flow/` | floorplan, pins, power grid, scan, clock tree and report scripts for each level |
+| `tools/` | the tool layer: command lines, the synthesis script and tool notes |
+| `checks/`, `scripts/` | the project's own checks and the CI script |
+| `signoff/` | sign-off configurations, locked limits and the open items |
+| `doc/` | the specification (`plan.rst`), the interface, the review table, the models and integration notes |
+| `runs/` | the run table and a record of each run that decided something |
+| `tests/` | test inputs written here (`cases/`), the scan shift and reset benches |
