@@ -31,7 +31,7 @@ step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHE
 step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-stronsay_l2
 
 # flow at full size: the partition through routing and its views, the top through placement
-step flow-l2_bank make --no-print-directory final-l2_bank views-l2_bank
+step flow-l2_bank make --no-print-directory place-l2_bank final-l2_bank views-l2_bank
 step gate-l2_bank python3 -B scripts/flow_gate.py l2_bank build/l2_bank/reports/final_summary.rpt \
   build/l2_bank/orfs/logs/asap7/l2_bank/base/5_2_route.json
 step equivalence-l2_bank make --no-print-directory eq-l2_bank
