@@ -47,8 +47,10 @@ set_output_delay {*}$fabric_clock -max 1500 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 
 # resets
-set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_clock 0 [get_ports fabric_rst_n]
+# The bounds below ignore clock latency, so the resets count from their clock's edge at the pin. Taken from the
+# tree's mean arrival, as the port budgets are, they would start a path already 550 ps late.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # Both resets assert asynchronously and are released through a two-flop synchronizer. The asserted core_rst_n
 # also forces req_ready and rsp_valid low through a gate, and fabric_rst_n holds the AHB outputs idle. These
 # paths are bounded to one period of the reset's own clock instead of being timed against an edge.
@@ -60,10 +62,24 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # scan ports
 # The delays keep every scan port constrained. Scan data moves only while scan_en is 1, which the shift mode
 # times at its own period.
-set_input_delay {*}$core_clock -max 330 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 375 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+# The last chain (scan_in[47] to scan_out[47]) holds the register block's fabric side, so its ports are timed on
+# fabric_clk. On the core clock's mean arrival the crossing bound would count 550 ps of tree into them.
+set core_scan_in {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne {scan_in[47]}} { lappend core_scan_in $port }
+}
+set core_scan_out {}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne {scan_out[47]}} { lappend core_scan_out $port }
+}
+set_input_delay {*}$core_clock -max 330 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 375 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$fabric_clock -max 1500 [get_ports {scan_in[47]}]
+set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$fabric_clock -max 1500 [get_ports {scan_out[47]}]
+set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[47]}]
 # In this mode the chains' ports carry nothing that is used, and their wires run from mid-south to every bank.
 # The false paths keep to the core clock; the register block's fabric chain keeps the crossing bound below.
 set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]

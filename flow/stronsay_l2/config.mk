@@ -18,12 +18,18 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DH
 # partition views
 export BANK_LEF ?= $(STRONSAY_ROOT)/build/l2_bank/l2_bank.lef
 export BANK_LIB ?= $(STRONSAY_ROOT)/build/l2_bank/l2_bank_SS.lib
+export BANK_FAST_LIB ?= $(STRONSAY_ROOT)/build/l2_bank/l2_bank_FF.lib
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB)
+
+# From the clock tree on, repair runs at the slow and the fast corner (CORNERS="slow fast" on the command line).
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(STRONSAY_ROOT)/build/stronsay_l2/synth.v
 export SDC_FILE = $(STRONSAY_ROOT)/constraints/stronsay_l2/func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
 export SCAN_PORTS_FREE = 1
 
 # floorplan
@@ -60,11 +66,26 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
+# clock tree
+# The tree builder balances the top's registers against the partitions' pins by the insertion delay in their
+# timing views (about 180 ps at SS), so the banks' own registers see the clock with the hub's. Skew within 30 ps
+# keeps the port registers near the mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(STRONSAY_L2_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(STRONSAY_L2_FLOW)/cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export HOLD_SLACK_MARGIN = 5
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(STRONSAY_L2_FLOW)/track_plan.tcl
+export POST_GLOBAL_ROUTE_TCL = $(STRONSAY_L2_FLOW)/global_route_summary.tcl
+
+# reports
+export SKIP_REPORT_METRICS = 1
 
 # the router's own options and hooks, last
 include $(STRONSAY_ROOT)/tools/pnr_options.mk

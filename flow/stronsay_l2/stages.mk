@@ -1,4 +1,4 @@
-# stronsay_l2 stages: synthesis, floorplan and placement of the top level
+# stronsay_l2 stages: synthesis, floorplan, placement, clock tree, routing, ECO and final of the top level
 #
 # The top takes the partition from its abstract and SS timing view under build/l2_bank. Stages
 # keep their databases under build/stronsay_l2 and are redone when the content of an input
@@ -37,13 +37,22 @@ TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_CONFIG) \
 
 TOP_PNR_SETTINGS = CORNER=WC BANK_LEF=$(abspath $(TOP_BANK_LEF)) BANK_LIB=$(abspath $(TOP_BANK_LIB))
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) picture-$(TOP) check-$(TOP) clean-$(TOP)
+# From the clock tree on, repair and reports take the slow and the fast corner.
+TOP_BANK_FAST_LIB := build/l2_bank/l2_bank_FF.lib
+TOP_LATE_SETTINGS = $(TOP_PNR_SETTINGS) BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_LIB)) CORNERS="slow fast"
+TOP_SETTINGS = $(TOP_CONFIG) $(TOOLS_DIR)/pnr_options.mk
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(TOP_BANK_LIB),$(TOP_SYNTH_LIBS))) $(TOP_BANK_FAST_LIB)
+TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
+  $(addprefix $(TOP_FLOW)/,pre_cts.tcl cts.tcl report_stage.tcl)
+
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) picture-$(TOP) check-$(TOP) clean-$(TOP)
 
 PLACE_TARGETS += place-$(TOP)
 
 synth-$(TOP): $(TOP_BUILD)/synth.v
 floorplan-$(TOP): $(TOP_BUILD)/floorplan.odb
 place-$(TOP): $(TOP_BUILD)/place.odb
+cts-$(TOP): $(TOP_BUILD)/cts.odb
 picture-$(TOP): $(TOP_BUILD)/placed.png
 
 # stamps
@@ -54,6 +63,8 @@ $(TOP_STAMPS)/floorplan: FORCE $(TOP_BUILD)/synth.v $(TOP_BANK_LEF) $(TOP_BANK_L
 	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$(TOP_PNR_SETTINGS) $(shell $(PNR_VERSION)))
 $(TOP_STAMPS)/place: FORCE $(TOP_BUILD)/floorplan.odb
 	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(TOP_PNR_SETTINGS) $(shell $(PNR_VERSION)))
+$(TOP_STAMPS)/cts: FORCE $(TOP_BUILD)/place.odb
+	$(call content_stamp,$@,$(TOP_CTS_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
 
 # synthesis of the spine, port strips and register block around the eight partitions
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth
@@ -94,6 +105,35 @@ $(TOP_BUILD)/place.odb: $(TOP_STAMPS)/place
 	@cat $(TOP_BUILD)/reports/place_summary.rpt $(TOP_BUILD)/reports/place_overflow.rpt
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.odb
+
+# $(call top_stage_from,DATABASE,STEM): put a kept database where the flow expects it
+define top_stage_from
+	@mkdir -p $(TOP_RESULTS)
+	cp $(1).odb $(TOP_RESULTS)/$(2).odb
+	cp $(1).sdc $(TOP_RESULTS)/$(2).sdc
+endef
+
+# $(call top_stage_report,STAGE,PARASITICS): functional timing, clock and cells at SS and FF, a session each
+define top_stage_report
+	@mkdir -p $(TOP_BUILD)/reports
+	DATABASE=$(abspath $(TOP_BUILD)/$(1).odb) STAGE=$(1) PARASITICS=$(2) REPORTS=$(abspath $(TOP_BUILD)/reports) \
+	  MODE_SDC=$(abspath $(TOP_SDC)) CORNER=SS LIBS="$(TOP_SYNTH_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(call pnr_script,$(TOP_FLOW)/report_stage.tcl,$(TOP_BUILD)/reports/$(1)_SS.log)
+	DATABASE=$(abspath $(TOP_BUILD)/$(1).odb) STAGE=$(1) PARASITICS=$(2) REPORTS=$(abspath $(TOP_BUILD)/reports) \
+	  MODE_SDC=$(abspath $(TOP_SDC)) CORNER=FF LIBS="$(TOP_FAST_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(call pnr_script,$(TOP_FLOW)/report_stage.tcl,$(TOP_BUILD)/reports/$(1)_FF.log)
+	@cat $(TOP_BUILD)/reports/$(1)_func_SS.rpt $(TOP_BUILD)/reports/$(1)_func_FF.rpt
+endef
+
+# clock tree: trunk down the spine from the mid-north pin, balanced to the partitions' insertion delay, then
+# constraints against the tree and timing repair at both corners
+$(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts
+	$(call top_stage_from,$(TOP_BUILD)/place,3_place)
+	rm -f $(TOP_RESULTS)/4_*
+	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,do-cts,$(TOP_LATE_SETTINGS))
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
+	$(call top_stage_report,cts,placement)
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
 	DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(TOP_SYNTH_LEFS)" \
