@@ -30,13 +30,15 @@ step lock signoff lock
 step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-l2_bank
 step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-stronsay_l2
 
-# flow at full size: the partition through routing and its views, the top through placement
+# flow at full size: the partition through routing and its views, the top through its clock tree
 step flow-l2_bank make --no-print-directory place-l2_bank final-l2_bank views-l2_bank
 step gate-l2_bank python3 -B scripts/flow_gate.py l2_bank build/l2_bank/reports/final_summary.rpt \
   build/l2_bank/orfs/logs/asap7/l2_bank/base/5_2_route.json
 step equivalence-l2_bank make --no-print-directory eq-l2_bank
-step flow-stronsay_l2 make --no-print-directory place-stronsay_l2
-step gate-stronsay_l2 python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/place_summary.rpt -
+step flow-stronsay_l2 make --no-print-directory place-stronsay_l2 cts-stronsay_l2
+step gate-stronsay_l2-place python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/place_summary.rpt -
+step gate-stronsay_l2-cts-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/cts_func_SS.rpt -
+step gate-stronsay_l2-cts-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/cts_func_FF.rpt -
 
 # early sign-off on the placed layouts
 step early-l2_bank signoff run signoff/l2_bank.toml --early build/l2_bank/placed.def --out build/ci/early-l2_bank
