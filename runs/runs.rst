@@ -69,3 +69,13 @@ an estimate.
      - none
      - 0
      - 86.832 x 129.6 um, 9,786 cells
+   * - top-cts-1
+     - ``stronsay_l2``
+     - 7cc3bec
+     - clock tree and repair
+     - +0.8 (SS)
+     - 0
+     - +5.6 (FF)
+     - not read
+     - not routed
+     - 144,462 cells, 53,353 of them buffers

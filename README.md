@@ -10,7 +10,7 @@ mirrored pairs around the spine.
 
 <img src="doc/images/stronsay_l2_placed.png" width="150" alt="placed top level: eight partitions around the spine">
 
-The design is **not signed off**. The partition `l2_bank` passes sign-off; the top level is placed but not yet
+The design is **not signed off**. The partition `l2_bank` passes sign-off; the top level has its clock tree but is not yet
 routed, and its own logic is over its cell ceiling. The open items are in `signoff/pending`.
 
 ## Targets and results
@@ -18,7 +18,7 @@ routed, and its own logic is over its cell ceiling. The open items are in `signo
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, partition | 833 ps | setup +32.1 ps SS, hold +6.8 ps FF, routed | bank-signoff-1, 859222d |
-| Core clock at SS, top | 833 ps | setup +47.3 ps placed, ideal clocks; not routed | top-place-2, 326fc1b |
+| Core clock at SS, top | 833 ps | setup +0.8 ps SS, hold +5.6 ps FF after the clock tree; not routed | top-cts-1, 7cc3bec |
 | Uncontended load latency | at most 8 cycles | 8 at every port and bank | bench run latency, 859222d |
 | Same-address atomic spacing | 1 cycle | 1 | bench run hot_atomic, 859222d |
 | Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | bench run workload, 859222d |
@@ -42,7 +42,7 @@ tool runs each step.
 |---|---|
 | `make ci` | the test command: sign-off's function checks at both levels, the flow at full size, early sign-off, the floorplan and own checks |
 | `make bench` | the testbench's eleven runs on the RTL |
-| `make place-stronsay_l2` | both levels from RTL: the partition to its routed views, the top to placement |
+| `make cts-stronsay_l2` | both levels from RTL: the partition to its routed views, the top through its clock tree |
 | `make final-l2_bank` | the partition through routing to its final database and GDS |
 | `make model` | the Murphi models (not in CI; needs Debian's rumur) |
 | `make checks` | the project's own checks on what the flow left |
