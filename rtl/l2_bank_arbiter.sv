@@ -6,19 +6,19 @@ module l2_bank_arbiter
   input  logic                                        rst_n,
   input  logic                                        scan_en,
 
-  // candidates, whether each is the port's second-oldest entry, and the slots of the two oldest
+  // candidates, whether each is the port's second-oldest entry, and the front slots of the two oldest
   input  logic [PORTS-1:0]                            request,
   input  logic [PORTS-1:0]                            second,
-  input  logic [PORTS-1:0][HUB_QUEUE_DEPTH-1:0]       first_slot,
-  input  logic [PORTS-1:0][HUB_QUEUE_DEPTH-1:0]       second_slot,
+  input  logic [PORTS-1:0]                            first_front,
+  input  logic [PORTS-1:0]                            second_front,
   output logic [PORTS-1:0]                            grant,
 
   // credit returned by the bank's input queue
   input  logic                                        bank_credit,
 
-  // registered grant: one-hot over every port's slots, for the request mux
+  // registered grant: one-hot over every port's two front slots, for the request mux
   output logic                                        grant_valid_q,
-  output logic [PORTS-1:0][HUB_QUEUE_DEPTH-1:0]       grant_select_q,
+  output logic [PORTS-1:0][1:0]                       grant_select_q,
   output logic [PORT_BITS-1:0]                        grant_port_q
 );
 
@@ -65,7 +65,9 @@ module l2_bank_arbiter
     end else begin
       grant_valid_q <= |grant;
       for (int p = 0; p < PORTS; p++) begin
-        grant_select_q[p] <= {HUB_QUEUE_DEPTH{grant[p]}} & (second[p] ? second_slot[p] : first_slot[p]);
+        logic slot;
+        slot = second[p] ? second_front[p] : first_front[p];
+        grant_select_q[p] <= {grant[p] & slot, grant[p] & !slot};
       end
       grant_port_q <= grant_port;
     end

@@ -2,21 +2,19 @@
 // Each port's queue shows its two oldest requests to the eight bank arbiters, whose registered grants drive the
 // request muxes in the next cycle together with the drops of the cores whose LR or SC was granted. On the way back
 // each bank's station holds announced responses, and each port's arbiter picks among the stations' two oldest entries.
+// Both crossbars read only the front slots, where queues and stations keep their two oldest entries.
 module l2_hub
   import l2_pkg::*;
-(
+#(
+  parameter int ENTRY_BITS = 1 + OP_BITS + BANK_BITS + LOCAL_WORD_BITS + BE_BITS + DATA_BITS
+) (
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    scan_en,
 
   // from the port request stations
   input  logic [PORTS-1:0]                        port_valid,
-  input  logic [PORTS-1:0]                        port_reject,
-  input  logic [PORTS-1:0][OP_BITS-1:0]           port_op,
-  input  logic [PORTS-1:0][BANK_BITS-1:0]         port_bank,
-  input  logic [PORTS-1:0][LOCAL_WORD_BITS-1:0]   port_word,
-  input  logic [PORTS-1:0][BE_BITS-1:0]           port_be,
-  input  logic [PORTS-1:0][DATA_BITS-1:0]         port_wdata,
+  input  logic [PORTS-1:0][ENTRY_BITS-1:0]        port_entry,
   output logic [PORTS-1:0][1:0]                   port_credit,
 
   // to the port response buffers
@@ -55,45 +53,54 @@ module l2_hub
   localparam int RSP_BITS = 1 + OP_BITS + DATA_BITS;
 
   // request side
-  logic [PORTS-1:0][REQ_BITS-1:0]  queue_payload;
-  logic [PORTS-1:0]                queue_fence;
-  logic [PORTS-1:0]                queue_drop;
-  logic [PORTS-1:0][BANKS-1:0]     queue_request;
-  logic [PORTS-1:0][BANKS-1:0]     queue_second;
-  logic [PORTS-1:0]                queue_head_drop;
-  logic [PORTS-1:0][BANK_BITS-1:0] queue_head_bank;
-  logic [PORTS-1:0]                queue_take_first;
-  logic [PORTS-1:0]                queue_take_second;
-  logic [PORTS-1:0][HUB_QUEUE_DEPTH-1:0][REQ_BITS-1:0] queue_slots;
-  logic [PORTS-1:0][HUB_QUEUE_DEPTH-1:0] queue_first_slot;
-  logic [PORTS-1:0][HUB_QUEUE_DEPTH-1:0] queue_second_slot;
+  logic [PORTS-1:0]                     port_reject;
+  logic [PORTS-1:0][OP_BITS-1:0]        port_op;
+  logic [PORTS-1:0][BANK_BITS-1:0]      port_bank;
+  logic [PORTS-1:0][REQ_BITS-1:0]       queue_payload;
+  logic [PORTS-1:0]                     queue_fence;
+  logic [PORTS-1:0]                     queue_drop;
+  logic [PORTS-1:0][BANKS-1:0]          queue_request;
+  logic [PORTS-1:0][BANKS-1:0]          queue_second;
+  logic [PORTS-1:0]                     queue_head_drop;
+  logic [PORTS-1:0][BANK_BITS-1:0]      queue_head_bank;
+  logic [PORTS-1:0]                     queue_take_first;
+  logic [PORTS-1:0]                     queue_take_second;
+  logic [PORTS-1:0][1:0][REQ_BITS-1:0]  queue_front_n;
+  logic [PORTS-1:0]                     queue_first_front;
+  logic [PORTS-1:0]                     queue_second_front;
 
-  logic [BANKS-1:0][PORTS-1:0]     bank_request;
-  logic [BANKS-1:0][PORTS-1:0]     bank_second;
-  logic [BANKS-1:0][PORTS-1:0]     bank_grant;
-  logic [BANKS-1:0][PORTS-1:0][HUB_QUEUE_DEPTH-1:0] bank_grant_select_q;
-  logic [BANKS-1:0][REQ_BITS-1:0]  bank_payload;
-  logic [PORTS-1:0]                drop_valid;
-  logic                            clear_all_q;
+  logic [BANKS-1:0][PORTS-1:0]          bank_request;
+  logic [BANKS-1:0][PORTS-1:0]          bank_second;
+  logic [BANKS-1:0][PORTS-1:0]          bank_grant;
+  logic [BANKS-1:0][PORTS-1:0][1:0]     bank_grant_select_q;
+  logic [BANKS-1:0][REQ_BITS-1:0]       bank_payload;
+  logic [PORTS-1:0]                     drop_valid;
+  logic                                 clear_all_q;
 
   // response side
-  logic [BANKS-1:0][PORTS-1:0]     station_request;
-  logic [BANKS-1:0][PORTS-1:0]     station_second;
-  logic [BANKS-1:0]                station_take_first;
-  logic [BANKS-1:0]                station_take_second;
-  logic [BANKS-1:0][RSP_STATION_DEPTH-1:0][RSP_BITS-1:0] station_slots;
-  logic [BANKS-1:0][RSP_STATION_DEPTH-1:0] station_first_slot;
-  logic [BANKS-1:0][RSP_STATION_DEPTH-1:0] station_second_slot;
+  logic [BANKS-1:0][PORTS-1:0]          station_request;
+  logic [BANKS-1:0][PORTS-1:0]          station_second;
+  logic [BANKS-1:0]                     station_take_first;
+  logic [BANKS-1:0]                     station_take_second;
+  logic [BANKS-1:0][1:0][RSP_BITS-1:0]  station_front_n;
+  logic [BANKS-1:0]                     station_first_front;
+  logic [BANKS-1:0]                     station_second_front;
 
-  logic [PORTS-1:0][BANKS-1:0]     port_request;
-  logic [PORTS-1:0][BANKS-1:0]     port_second;
-  logic [PORTS-1:0][BANKS-1:0]     port_grant;
-  logic [PORTS-1:0][BANKS-1:0][RSP_STATION_DEPTH-1:0] port_grant_select_q;
-  logic [PORTS-1:0][RSP_BITS-1:0]  port_payload;
+  logic [PORTS-1:0][BANKS-1:0]          port_request;
+  logic [PORTS-1:0][BANKS-1:0]          port_second;
+  logic [PORTS-1:0][BANKS-1:0]          port_grant;
+  logic [PORTS-1:0][BANKS-1:0][1:0]     port_grant_select_q;
+  logic [PORTS-1:0][RSP_BITS-1:0]       port_payload;
 
   // port queues
+  // The entry arrives as {reject, op, bank, word, be, wdata}, and the queue keeps all but the bank.
   for (genvar p = 0; p < PORTS; p++) begin : gen_queue
-    assign queue_payload[p] = {port_reject[p], port_op[p], port_word[p], port_be[p], port_wdata[p]};
+    localparam int BANK_LSB_IN = LOCAL_WORD_BITS + BE_BITS + DATA_BITS;
+
+    assign port_bank[p] = port_entry[p][BANK_LSB_IN +: BANK_BITS];
+    assign port_op[p] = port_entry[p][BANK_LSB_IN + BANK_BITS +: OP_BITS];
+    assign port_reject[p] = port_entry[p][ENTRY_BITS-1];
+    assign queue_payload[p] = {port_entry[p][ENTRY_BITS-1 -: 1 + OP_BITS], port_entry[p][BANK_LSB_IN-1:0]};
     assign queue_fence[p] = (port_op[p] == OP_LR) | (port_op[p] == OP_SC);
     assign queue_drop[p] = queue_fence[p] & !port_reject[p];
 
@@ -114,9 +121,9 @@ module l2_hub
       .head_bank    (queue_head_bank[p]),
       .take_first   (queue_take_first[p]),
       .take_second  (queue_take_second[p]),
-      .slots        (queue_slots[p]),
-      .first_slot   (queue_first_slot[p]),
-      .second_slot  (queue_second_slot[p]),
+      .front_n      (queue_front_n[p]),
+      .first_front  (queue_first_front[p]),
+      .second_front (queue_second_front[p]),
       .credit       (port_credit[p])
     );
   end
@@ -144,8 +151,8 @@ module l2_hub
       .scan_en       (scan_en),
       .request       (bank_request[b]),
       .second        (bank_second[b]),
-      .first_slot    (queue_first_slot),
-      .second_slot   (queue_second_slot),
+      .first_front   (queue_first_front),
+      .second_front  (queue_second_front),
       .grant         (bank_grant[b]),
       .bank_credit   (bank_req_credit[b]),
       .grant_valid_q (bank_req_valid[b]),
@@ -166,15 +173,15 @@ module l2_hub
   l2_req_xbar #(
     .WIDTH(REQ_BITS)
   ) u_req_xbar (
-    .clk         (clk),
-    .rst_n       (rst_n),
+    .clk           (clk),
+    .rst_n         (rst_n),
     .grant_select(bank_grant_select_q),
-    .slots       (queue_slots),
-    .bank_payload(bank_payload),
-    .drop_valid  (drop_valid),
-    .drop_bank   (queue_head_bank),
-    .clear_all   (clear_all_q),
-    .drop_core   (bank_drop_core)
+    .front_n       (queue_front_n),
+    .bank_payload  (bank_payload),
+    .drop_valid    (drop_valid),
+    .drop_bank     (queue_head_bank),
+    .clear_all     (clear_all_q),
+    .drop_core     (bank_drop_core)
   );
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank_request
@@ -198,9 +205,9 @@ module l2_hub
       .port_second (station_second[b]),
       .take_first  (station_take_first[b]),
       .take_second (station_take_second[b]),
-      .slots       (station_slots[b]),
-      .first_slot  (station_first_slot[b]),
-      .second_slot (station_second_slot[b])
+      .front_n     (station_front_n[b]),
+      .first_front (station_first_front[b]),
+      .second_front(station_second_front[b])
     );
   end
 
@@ -226,8 +233,8 @@ module l2_hub
       .scan_en       (scan_en),
       .request       (port_request[p]),
       .second        (port_second[p]),
-      .first_slot    (station_first_slot),
-      .second_slot   (station_second_slot),
+      .first_front   (station_first_front),
+      .second_front  (station_second_front),
       .grant         (port_grant[p]),
       .port_credit   (out_credit[p]),
       .grant_valid_q (out_valid[p]),
@@ -240,8 +247,8 @@ module l2_hub
     .WIDTH(RSP_BITS)
   ) u_rsp_xbar (
     .grant_select(port_grant_select_q),
-    .slots       (station_slots),
-    .port_payload(port_payload)
+    .front_n       (station_front_n),
+    .port_payload  (port_payload)
   );
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_port_response

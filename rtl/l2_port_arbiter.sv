@@ -6,19 +6,19 @@ module l2_port_arbiter
   input  logic                                        rst_n,
   input  logic                                        scan_en,
 
-  // station candidates, whether each is the station's second-oldest entry, and the slots of the two oldest
+  // station candidates, whether each is the station's second-oldest entry, and the front slots of the two oldest
   input  logic [BANKS-1:0]                            request,
   input  logic [BANKS-1:0]                            second,
-  input  logic [BANKS-1:0][RSP_STATION_DEPTH-1:0]     first_slot,
-  input  logic [BANKS-1:0][RSP_STATION_DEPTH-1:0]     second_slot,
+  input  logic [BANKS-1:0]                            first_front,
+  input  logic [BANKS-1:0]                            second_front,
   output logic [BANKS-1:0]                            grant,
 
   // credit returned by the port's response buffer
   input  logic                                        port_credit,
 
-  // registered grant: one-hot over every station's slots, for the response mux
+  // registered grant: one-hot over every station's two front slots, for the response mux
   output logic                                        grant_valid_q,
-  output logic [BANKS-1:0][RSP_STATION_DEPTH-1:0]     grant_select_q,
+  output logic [BANKS-1:0][1:0]                       grant_select_q,
   output logic [BANK_BITS-1:0]                        grant_bank_q
 );
 
@@ -65,7 +65,9 @@ module l2_port_arbiter
     end else begin
       grant_valid_q <= |grant;
       for (int b = 0; b < BANKS; b++) begin
-        grant_select_q[b] <= {RSP_STATION_DEPTH{grant[b]}} & (second[b] ? second_slot[b] : first_slot[b]);
+        logic slot;
+        slot = second[b] ? second_front[b] : first_front[b];
+        grant_select_q[b] <= {grant[b] & slot, grant[b] & !slot};
       end
       grant_bank_q <= grant_bank;
     end

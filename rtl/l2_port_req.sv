@@ -1,11 +1,13 @@
 // Port request station at the core edge.
-// A two-entry skid buffer takes the core's request behind a registered req_ready and checks it against the opcode,
-// the port number and the BASE window. The head entry is sent to the port's hub queue whenever a credit is left, and
-// the decision to send is itself registered, so the 300 um wire to the hub starts at flops.
+// A two-entry buffer takes the core's request behind a registered req_ready and checks it against the opcode, the
+// port number and the BASE window. Entries stay in the slot they were written to, and a head pointer picks the one
+// sent to the port's hub queue whenever a credit is left. The decision to send is itself registered, so the 300 um
+// wire to the hub starts at flops and one 2:1 mux.
 module l2_port_req
   import l2_pkg::*;
 #(
-  parameter int PORT = 0
+  parameter int PORT = 0,
+  parameter int ENTRY_BITS = 1 + OP_BITS + BANK_BITS + LOCAL_WORD_BITS + BE_BITS + DATA_BITS
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -22,14 +24,9 @@ module l2_port_req
   input  logic [OP_BITS-1:0]            req_op,
   input  logic [PORT_BITS-1:0]          req_core,
 
-  // towards the hub queue
+  // towards the hub queue: {reject, op, bank, word, be, wdata}
   output logic                          hub_valid,
-  output logic                          hub_reject,
-  output logic [OP_BITS-1:0]            hub_op,
-  output logic [BANK_BITS-1:0]          hub_bank,
-  output logic [LOCAL_WORD_BITS-1:0]    hub_word,
-  output logic [BE_BITS-1:0]            hub_be,
-  output logic [DATA_BITS-1:0]          hub_wdata,
+  output logic [ENTRY_BITS-1:0]         hub_entry,
   input  logic [1:0]                    hub_credit,
 
   // events for the register block
@@ -40,10 +37,7 @@ module l2_port_req
   output logic [ADDR_BITS-1:0]          event_addr
 );
 
-  localparam int ENTRY_BITS = 1 + OP_BITS + BANK_BITS + LOCAL_WORD_BITS + BE_BITS + DATA_BITS;
   localparam int CREDIT_BITS = $clog2(HUB_QUEUE_DEPTH + 1);
-
-  logic [ADDR_BITS-1:WINDOW_LSB] base_q;
 
   logic                          illegal;
   logic                          mismatch;
@@ -56,33 +50,23 @@ module l2_port_req
   logic                          ready_q;
   logic                          accept;
   logic                          launch_q;
-  logic                          main_valid_q;
-  logic                          skid_valid_q;
-  logic [ENTRY_BITS-1:0]         main_q;
-  logic [ENTRY_BITS-1:0]         skid_q;
+  logic [1:0]                    count_q;
+  logic                          head_q;
+  logic                          tail_q;
+  logic [1:0][ENTRY_BITS-1:0]    slot_q;
   logic [CREDIT_BITS-1:0]        credit_q;
 
-  logic                          main_from_skid;
-  logic                          main_from_input;
-  logic                          skid_from_input;
-  logic                          main_valid_next;
-  logic                          skid_valid_next;
+  logic [1:0]                    count_next;
   logic [CREDIT_BITS-1:0]        credit_next;
 
   logic                          control_clk;
-  logic                          main_clk;
-  logic                          skid_clk;
+  logic [1:0]                    slot_clk;
   logic                          event_clk;
-
-  // local copy of the window base, a long wire from the register block
-  always_ff @(posedge clk) begin
-    base_q <= base;
-  end
 
   // reject check and CAS32 half select
   assign illegal = req_op == OP_ILLEGAL;
   assign mismatch = req_core != PORT_BITS'(PORT);
-  assign outside = req_addr[ADDR_BITS-1:WINDOW_LSB] != base_q;
+  assign outside = req_addr[ADDR_BITS-1:WINDOW_LSB] != base;
   assign reject = illegal | mismatch | outside;
   assign cause = illegal ? 2'd1 : (mismatch ? 2'd2 : 2'd3);
   assign be = (req_op == OP_CAS32) ? (req_addr[2] ? 8'hf0 : 8'h0f) : req_be;
@@ -92,12 +76,8 @@ module l2_port_req
   assign req_ready = ready_q & pin_rst_n;
   assign accept = req_valid & req_ready;
 
-  // skid buffer steering
-  assign main_from_skid = launch_q & skid_valid_q;
-  assign main_from_input = accept & (launch_q ? !skid_valid_q : !main_valid_q);
-  assign skid_from_input = accept & !main_from_input;
-  assign main_valid_next = main_from_skid | main_from_input | (main_valid_q & !launch_q);
-  assign skid_valid_next = skid_from_input | (skid_valid_q & !launch_q);
+  // occupancy and credits
+  assign count_next = count_q + 2'(accept) - 2'(launch_q);
   assign credit_next = credit_q - CREDIT_BITS'(launch_q) + CREDIT_BITS'(hub_credit);
 
   l2_clock_gate u_control_gate (
@@ -109,12 +89,14 @@ module l2_port_req
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      main_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      count_q <= '0;
+      head_q <= 1'b0;
+      tail_q <= 1'b0;
       credit_q <= CREDIT_BITS'(HUB_QUEUE_DEPTH);
     end else begin
-      main_valid_q <= main_valid_next;
-      skid_valid_q <= skid_valid_next;
+      count_q <= count_next;
+      head_q <= head_q ^ launch_q;
+      tail_q <= tail_q ^ accept;
       credit_q <= credit_next;
     end
   end
@@ -124,36 +106,31 @@ module l2_port_req
       ready_q <= 1'b0;
       launch_q <= 1'b0;
     end else begin
-      ready_q <= !skid_valid_next;
-      launch_q <= main_valid_next & (credit_next != '0);
+      ready_q <= count_next != 2'd2;
+      launch_q <= (count_next != '0) & (credit_next != '0);
     end
   end
 
-  // entries
-  l2_clock_gate u_main_gate (
-    .clk        (clk),
-    .enable     (main_from_skid | main_from_input | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (main_clk)
-  );
+  // slots
+  for (genvar s = 0; s < 2; s++) begin : gen_slot
+    l2_clock_gate u_slot_gate (
+      .clk        (clk),
+      .enable     ((accept & (tail_q == 1'(s))) | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk[s])
+    );
 
-  always_ff @(posedge main_clk) begin
-    main_q <= main_from_skid ? skid_q : entry_in;
-  end
+    logic [ENTRY_BITS-1:0] entry_q;
 
-  l2_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (skid_from_input | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clk)
-  );
+    always_ff @(posedge slot_clk[s]) begin
+      entry_q <= entry_in;
+    end
 
-  always_ff @(posedge skid_clk) begin
-    skid_q <= entry_in;
+    assign slot_q[s] = entry_q;
   end
 
   assign hub_valid = launch_q;
-  assign {hub_reject, hub_op, hub_bank, hub_word, hub_be, hub_wdata} = main_q;
+  assign hub_entry = slot_q[head_q];
 
   // events
   always_ff @(posedge clk) begin

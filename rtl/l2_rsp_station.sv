@@ -1,86 +1,123 @@
 // One bank's response station in the hub.
-// The bank's announcement takes a slot and joins the age list at edge 6, so the port arbiters can work on its tag
-// before the data arrives in that slot at edge 7. A granted entry leaves the age list at its grant and frees its slot
-// one cycle later, after the response mux has read it. Each granted entry returns one rsp_credit pulse to the bank;
-// when two are granted together the second pulse follows a cycle later. The candidates are registered, formed for
-// each of the four grant outcomes of a cycle and picked by the grant.
+// The bank's announcement joins the age list at edge 6, so the port arbiters can work on its tag before the data
+// arrives at edge 7. A port can only take one of the two oldest entries, so their data sits in two front slots that
+// the response muxes read, written there straight from the bank or moved from a back slot once the entry is one of
+// the two oldest. Each granted entry returns one rsp_credit pulse to the bank, and when two are granted together the
+// second pulse follows a cycle later. The candidates are registered, formed for each of the four grant outcomes of a
+// cycle and picked by the grant.
 module l2_rsp_station
   import l2_pkg::*;
 #(
   parameter int DEPTH = RSP_STATION_DEPTH,
   parameter int WIDTH = 69
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // from the bank
-  input  logic                 tag_valid,
-  input  logic [PORT_BITS-1:0] tag_port,
-  input  logic                 data_valid,
-  input  logic [WIDTH-1:0]     data,
-  output logic                 bank_credit,
+  input  logic                  tag_valid,
+  input  logic [PORT_BITS-1:0]  tag_port,
+  input  logic                  data_valid,
+  input  logic [WIDTH-1:0]      data,
+  output logic                  bank_credit,
 
   // candidates and grants
-  output logic [PORTS-1:0]     port_request,
-  output logic [PORTS-1:0]     port_second,
-  input  logic                 take_first,
-  input  logic                 take_second,
+  output logic [PORTS-1:0]      port_request,
+  output logic [PORTS-1:0]      port_second,
+  input  logic                  take_first,
+  input  logic                  take_second,
 
-  // slots, and the slots of the two oldest entries, for the registered grant
-  output logic [DEPTH-1:0][WIDTH-1:0] slots,
-  output logic [DEPTH-1:0]         first_slot,
-  output logic [DEPTH-1:0]         second_slot
+  // front slots, inverted, and the front slot that each of the two oldest is read from after its grant
+  output logic [1:0][WIDTH-1:0] front_n,
+  output logic                  first_front,
+  output logic                  second_front
 );
 
-  localparam int SLOT_BITS = $clog2(DEPTH);
+  localparam int BACK_DEPTH = DEPTH - 2;
+  localparam int INDEX_BITS = (BACK_DEPTH > 1) ? $clog2(BACK_DEPTH) : 1;
   localparam int OWED_BITS = $clog2(DEPTH + 1);
 
-  // slots
-  logic [DEPTH-1:0][WIDTH-1:0]                 slot_q;
-  logic [DEPTH-1:0]                            busy_q;
-  logic [DEPTH-1:0]                            free_q;
-  logic [SLOT_BITS-1:0]                        alloc_slot;
-  logic [DEPTH-1:0]                            alloc_mask;
-  logic [DEPTH-1:0]                            free_next;
-  logic [SLOT_BITS-1:0]                        data_slot_q;
-  logic [DEPTH-1:0]                            slot_clk;
-
-  // age list, oldest first
-  logic [DEPTH-1:0]                            order_valid_q;
-  logic [DEPTH-1:0][SLOT_BITS-1:0]             order_slot_q;
-  logic [DEPTH-1:0][PORT_BITS-1:0]             order_port_q;
-  logic [3:0][DEPTH-1:0]                       next_valid;
-  logic [3:0][DEPTH-1:0][SLOT_BITS-1:0]        next_slot;
-  logic [3:0][DEPTH-1:0][PORT_BITS-1:0]        next_port;
-  logic                                        control_clk;
+  // age list, oldest first, with the slot of each entry, or pending while its data is on the way
+  logic [DEPTH-1:0]                      order_valid_q;
+  logic [DEPTH-1:0][PORT_BITS-1:0]       order_port_q;
+  logic [1:0]                            order_in_front_q;
+  logic [DEPTH-1:0]                      order_pending_q;
+  logic [DEPTH-1:0][INDEX_BITS-1:0]      order_index_q;
+  logic [3:0][DEPTH-1:0]                 next_valid;
+  logic [3:0][DEPTH-1:0][PORT_BITS-1:0]  next_port;
+  logic [3:0][1:0]                       next_in_front;
+  logic [3:0][DEPTH-1:0]                 next_pending;
+  logic [3:0][DEPTH-1:0][INDEX_BITS-1:0] next_index;
+  logic                                  control_clk;
 
   // registered candidates
-  logic [PORTS-1:0]                            request_q;
-  logic [PORTS-1:0]                            second_q;
-  logic [3:0][PORTS-1:0]                       request_next;
-  logic [3:0][PORTS-1:0]                       second_next;
-  logic [1:0]                                  outcome;
+  logic [PORTS-1:0]                      request_q;
+  logic [PORTS-1:0]                      head_hit;
+  logic [3:0][PORTS-1:0]                 request_next;
+  logic [1:0]                            outcome;
 
+  // slots
+  logic [1:0][WIDTH-1:0]                 front_n_q;
+  logic [BACK_DEPTH-1:0][WIDTH-1:0]      back_q;
+  logic                                  fill_first;
+  logic                                  fill_second;
+  logic [1:0]                            front_load;
+  logic [1:0]                            front_from_data;
+  logic [1:0][INDEX_BITS-1:0]            front_source;
+  logic [BACK_DEPTH-1:0]                 back_kept;
+  logic [INDEX_BITS-1:0]                 alloc_index;
+  logic                                  data_to_back;
+  logic [BACK_DEPTH-1:0]                 back_load;
+  logic [1:0]                            front_clk;
+  logic [BACK_DEPTH-1:0]                 back_clk;
 
   // credit return
-  logic [OWED_BITS-1:0]                        owed_q;
-  logic [OWED_BITS-1:0]                        owed_total;
-  logic                                        owed_clk;
+  logic [OWED_BITS-1:0]                  owed_q;
+  logic [OWED_BITS-1:0]                  owed_total;
+  logic                                  owed_clk;
 
-  // lowest free slot; the bank's credits guarantee one on every announcement
+  // front slots of the two oldest after this edge
+  assign first_front = order_in_front_q[0] & order_index_q[0][0];
+  assign second_front = order_in_front_q[1] ? order_index_q[1][0] : !first_front;
+
+  // the two oldest move into the front, from the back or from the bank
+  assign fill_first = order_valid_q[0] & !order_in_front_q[0] & (data_valid | !order_pending_q[0]);
+  assign fill_second = order_valid_q[1] & !order_in_front_q[1] & (data_valid | !order_pending_q[1]);
+
   always_comb begin
-    alloc_slot = '0;
-    for (int s = DEPTH - 1; s >= 0; s--) begin
-      if (!busy_q[s]) begin
-        alloc_slot = SLOT_BITS'(s);
+    for (int f = 0; f < 2; f++) begin
+      logic from_first;
+      logic from_second;
+      from_first = fill_first & (first_front == f[0]);
+      from_second = fill_second & (second_front == f[0]);
+      front_load[f] = from_first | from_second;
+      front_from_data[f] = from_first ? order_pending_q[0] : order_pending_q[1];
+      front_source[f] = from_first ? order_index_q[0] : order_index_q[1];
+    end
+  end
+
+  // Younger data takes the lowest back slot that no entry staying in back holds. The bank's credits guarantee one.
+  always_comb begin
+    back_kept = '0;
+    data_to_back = 1'b0;
+    for (int i = 2; i < DEPTH; i++) begin
+      data_to_back = data_to_back | (order_valid_q[i] & order_pending_q[i]);
+      for (int j = 0; j < BACK_DEPTH; j++) begin
+        if (order_valid_q[i] & !order_pending_q[i] & (order_index_q[i] == INDEX_BITS'(j))) begin
+          back_kept[j] = 1'b1;
+        end
+      end
+    end
+    alloc_index = '0;
+    for (int j = BACK_DEPTH - 1; j >= 0; j--) begin
+      if (!back_kept[j]) begin
+        alloc_index = INDEX_BITS'(j);
       end
     end
   end
 
-  assign alloc_mask = tag_valid ? (DEPTH'(1) << alloc_slot) : '0;
-  assign free_next = (take_first ? (DEPTH'(1) << order_slot_q[0]) : '0)
-                   | (take_second ? (DEPTH'(1) << order_slot_q[1]) : '0);
+  assign back_load = (data_to_back & data_valid) ? (BACK_DEPTH'(1) << alloc_index) : '0;
 
   // age list: drop the granted entries, close the gap, append the new tag, for each grant outcome
   always_comb begin
@@ -97,83 +134,115 @@ module l2_rsp_station
           default: source = i;
         endcase
         kept[i] = 1'b0;
-        next_slot[k][i] = '0;
         next_port[k][i] = '0;
+        next_pending[k][i] = 1'b0;
+        next_index[k][i] = '0;
         if (source < DEPTH) begin
           kept[i] = order_valid_q[source];
-          next_slot[k][i] = order_slot_q[source];
           next_port[k][i] = order_port_q[source];
+          next_index[k][i] = order_pending_q[source] ? alloc_index : order_index_q[source];
+          // the two oldest are in the front after this edge
+          if (source == 0) begin
+            next_index[k][i] = INDEX_BITS'(first_front);
+          end
+          if (source == 1) begin
+            next_index[k][i] = INDEX_BITS'(second_front);
+          end
         end
       end
 
       append = {DEPTH{tag_valid}} & ~kept & {kept[DEPTH-2:0], 1'b1};
       next_valid[k] = kept | append;
+      next_in_front[k] = kept[1:0] & {k == 0, k != 3};
       for (int i = 0; i < DEPTH; i++) begin
         if (append[i]) begin
-          next_slot[k][i] = alloc_slot;
           next_port[k][i] = tag_port;
+          next_pending[k][i] = 1'b1;
+          next_index[k][i] = '0;
         end
       end
     end
   end
 
+  // Next candidates for each grant outcome (none, oldest, second-oldest, both): a port takes its oldest entry
+  // among the two that head the list after the grant and the append.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic first_hit;
+        logic second_hit;
+        first_hit = next_valid[k][0] & (next_port[k][0] == PORT_BITS'(p));
+        second_hit = next_valid[k][1] & (next_port[k][1] == PORT_BITS'(p)) & (next_port[k][0] != PORT_BITS'(p));
+        request_next[k][p] = first_hit | second_hit;
+      end
+    end
+  end
+
+  assign outcome = {take_second, take_first};
+
   l2_clock_gate u_control_gate (
     .clk        (clk),
-    .enable     (tag_valid | order_valid_q[0] | (|free_q) | !rst_n),
+    .enable     (tag_valid | order_valid_q[0] | !rst_n),
     .test_enable(scan_en),
     .gated_clk  (control_clk)
   );
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      busy_q <= '0;
       order_valid_q <= '0;
-      order_slot_q <= '0;
       order_port_q <= '0;
+      order_in_front_q <= '0;
+      order_pending_q <= '0;
+      order_index_q <= '0;
       request_q <= '0;
-      second_q <= '0;
     end else begin
-      request_q <= request_next[outcome];
-      second_q <= second_next[outcome];
-      busy_q <= (busy_q & ~free_q) | alloc_mask;
       order_valid_q <= next_valid[outcome];
-      order_slot_q <= next_slot[outcome];
       order_port_q <= next_port[outcome];
+      order_in_front_q <= next_in_front[outcome];
+      order_pending_q <= next_pending[outcome];
+      order_index_q <= next_index[outcome];
+      request_q <= request_next[outcome];
     end
   end
 
-  // data follows its tag by one cycle into the slot the tag took
-  for (genvar s = 0; s < DEPTH; s++) begin : gen_slot
-    l2_clock_gate u_slot_gate (
+  // slots
+  for (genvar j = 0; j < BACK_DEPTH; j++) begin : gen_back
+    l2_clock_gate u_back_gate (
       .clk        (clk),
-      .enable     ((data_valid & (data_slot_q == SLOT_BITS'(s))) | !rst_n),
+      .enable     (back_load[j] | !rst_n),
       .test_enable(scan_en),
-      .gated_clk  (slot_clk[s])
+      .gated_clk  (back_clk[j])
     );
 
     logic [WIDTH-1:0] payload_q;
 
-    always_ff @(posedge slot_clk[s]) begin
+    always_ff @(posedge back_clk[j]) begin
       payload_q <= data;
     end
 
-    assign slot_q[s] = payload_q;
+    assign back_q[j] = payload_q;
   end
 
-  // grant bookkeeping, one cycle behind the grant
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_slot_q <= '0;
-      free_q <= '0;
-    end else begin
-      data_slot_q <= alloc_slot;
-      free_q <= free_next;
+  // Front slots hold their entry inverted, as the back slots' flops give it, so that the response muxes see the
+  // true value on the flops' outputs.
+  for (genvar f = 0; f < 2; f++) begin : gen_front
+    l2_clock_gate u_front_gate (
+      .clk        (clk),
+      .enable     (front_load[f] | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (front_clk[f])
+    );
+
+    logic [WIDTH-1:0] payload_n_q;
+
+    always_ff @(posedge front_clk[f]) begin
+      payload_n_q <= front_from_data[f] ? ~data : ~back_q[front_source[f]];
     end
+
+    assign front_n_q[f] = payload_n_q;
   end
 
-  assign slots = slot_q;
-  assign first_slot = DEPTH'(1) << order_slot_q[0];
-  assign second_slot = DEPTH'(1) << order_slot_q[1];
+  assign front_n = front_n_q;
 
   // The credit leaves at the grant, one edge before the slot is free. A tag needs the bank to see the credit and
   // then announce, so it cannot arrive before the slot is free, and the shorter loop lets a bank answer every cycle.
@@ -204,58 +273,14 @@ module l2_rsp_station
     end
   end
 
-  // Next candidates for each grant outcome (none, oldest, second-oldest, both): the two entries that head the
-  // list after the grant and the append. A port takes its oldest entry among the two oldest.
+  // a candidate that is not the oldest entry is the second-oldest
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      int first_source;
-      int second_source;
-      logic kept_first;
-      logic kept_second;
-      logic valid_first;
-      logic valid_second;
-      logic [PORT_BITS-1:0] port_first;
-      logic [PORT_BITS-1:0] port_second_entry;
-
-      case (k)
-        1: begin
-          first_source = 1;
-          second_source = 2;
-        end
-        2: begin
-          first_source = 0;
-          second_source = 2;
-        end
-        3: begin
-          first_source = 2;
-          second_source = 3;
-        end
-        default: begin
-          first_source = 0;
-          second_source = 1;
-        end
-      endcase
-
-      kept_first = order_valid_q[first_source];
-      kept_second = (second_source < DEPTH) ? order_valid_q[second_source] : 1'b0;
-      valid_first = kept_first | tag_valid;
-      valid_second = kept_second | (kept_first & tag_valid);
-      port_first = kept_first ? order_port_q[first_source] : tag_port;
-      port_second_entry = kept_second ? order_port_q[second_source] : tag_port;
-
-      for (int p = 0; p < PORTS; p++) begin
-        logic first_hit;
-        logic second_hit;
-        first_hit = valid_first & (port_first == PORT_BITS'(p));
-        second_hit = valid_second & (port_second_entry == PORT_BITS'(p)) & (port_first != PORT_BITS'(p));
-        request_next[k][p] = first_hit | second_hit;
-        second_next[k][p] = second_hit;
-      end
+    for (int p = 0; p < PORTS; p++) begin
+      head_hit[p] = order_valid_q[0] & (order_port_q[0] == PORT_BITS'(p));
     end
   end
 
-  assign outcome = {take_second, take_first};
   assign port_request = request_q;
-  assign port_second = second_q;
+  assign port_second = request_q & ~head_hit;
 
 endmodule

@@ -48,13 +48,10 @@ module stronsay_l2
   logic                                  fabric_rst_sync_n;
 
   // port strips and hub
+  localparam int ENTRY_BITS = 1 + OP_BITS + BANK_BITS + LOCAL_WORD_BITS + BE_BITS + DATA_BITS;
+
   logic [PORTS-1:0]                      strip_valid;
-  logic [PORTS-1:0]                      strip_reject;
-  logic [PORTS-1:0][OP_BITS-1:0]         strip_op;
-  logic [PORTS-1:0][BANK_BITS-1:0]       strip_bank;
-  logic [PORTS-1:0][LOCAL_WORD_BITS-1:0] strip_word;
-  logic [PORTS-1:0][BE_BITS-1:0]         strip_be;
-  logic [PORTS-1:0][DATA_BITS-1:0]       strip_wdata;
+  logic [PORTS-1:0][ENTRY_BITS-1:0]      strip_entry;
   logic [PORTS-1:0][1:0]                 strip_credit;
   logic [PORTS-1:0]                      out_valid;
   logic [PORTS-1:0][DATA_BITS-1:0]       out_data;
@@ -70,6 +67,7 @@ module stronsay_l2
   logic [PORTS-1:0][1:0]                 event_cause;
   logic [PORTS-1:0][ADDR_BITS-1:0]       event_addr;
   logic [ADDR_BITS-1:WINDOW_LSB]         base;
+  logic [1:0][ADDR_BITS-1:WINDOW_LSB]    strip_base_q;
   logic                                  clear_all;
 
   // hub and banks
@@ -106,6 +104,13 @@ module stronsay_l2
     .sync_rst_n(fabric_rst_sync_n)
   );
 
+  // One copy of BASE for each strip, ports 0 to 7 on the north edge and 8 to 15 on the south edge, since the
+  // register block sits in the middle of the spine.
+  always_ff @(posedge core_clk) begin
+    strip_base_q[0] <= base;
+    strip_base_q[1] <= base;
+  end
+
   // port strips
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
     l2_port_req #(
@@ -115,7 +120,7 @@ module stronsay_l2
       .rst_n       (core_rst_sync_n),
       .pin_rst_n   (core_rst_n),
       .scan_en     (scan_en),
-      .base        (base),
+      .base        (strip_base_q[p / (PORTS / 2)]),
       .req_valid   (req_valid[p]),
       .req_ready   (req_ready[p]),
       .req_addr    (req_addr[p*ADDR_BITS +: ADDR_BITS]),
@@ -124,12 +129,7 @@ module stronsay_l2
       .req_op      (req_op[p*OP_BITS +: OP_BITS]),
       .req_core    (req_core[p*PORT_BITS +: PORT_BITS]),
       .hub_valid   (strip_valid[p]),
-      .hub_reject  (strip_reject[p]),
-      .hub_op      (strip_op[p]),
-      .hub_bank    (strip_bank[p]),
-      .hub_word    (strip_word[p]),
-      .hub_be      (strip_be[p]),
-      .hub_wdata   (strip_wdata[p]),
+      .hub_entry   (strip_entry[p]),
       .hub_credit  (strip_credit[p]),
       .event_accept(event_accept[p]),
       .event_amo   (event_amo[p]),
@@ -164,12 +164,7 @@ module stronsay_l2
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
     .port_valid         (strip_valid),
-    .port_reject        (strip_reject),
-    .port_op            (strip_op),
-    .port_bank          (strip_bank),
-    .port_word          (strip_word),
-    .port_be            (strip_be),
-    .port_wdata         (strip_wdata),
+    .port_entry         (strip_entry),
     .port_credit        (strip_credit),
     .out_valid          (out_valid),
     .out_data           (out_data),
