@@ -32,6 +32,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# the register block's fabric-clock scan chain, timed on fabric_clk at the AHB port's budget
+[[timing.port]]
+name = "scan_in[47]"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_out[47]"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2
+
 # drivers and loads of every port; the shift mode's budgets for the scan ports and the core
 # and register ports, which carry no function while shifting
 [[timing.port]]
