@@ -79,3 +79,13 @@ an estimate.
      - not read
      - not routed
      - 144,462 cells, 53,353 of them buffers
+   * - top-cts-2
+     - ``stronsay_l2``
+     - a16f637
+     - clock tree and repair
+     - +1.3 (SS)
+     - 0
+     - +5.2 (FF)
+     - not read
+     - not routed
+     - 115,915 cells, 49,138 of them buffers; 66,896 synthesized

@@ -11,14 +11,14 @@ mirrored pairs around the spine.
 <img src="doc/images/stronsay_l2_placed.png" width="150" alt="placed top level: eight partitions around the spine">
 
 The design is **not signed off**. The partition `l2_bank` passes sign-off; the top level has its clock tree but is not yet
-routed, and its own logic is over its cell ceiling. The open items are in `signoff/pending`.
+routed. The open items are in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, partition | 833 ps | setup +32.1 ps SS, hold +6.8 ps FF, routed | bank-signoff-1, 859222d |
-| Core clock at SS, top | 833 ps | setup +0.8 ps SS, hold +5.6 ps FF after the clock tree; not routed | top-cts-1, 7cc3bec |
+| Core clock at SS, top | 833 ps | setup +1.3 ps SS, hold +5.2 ps FF after the clock tree; not routed | top-cts-2, a16f637 |
 | Uncontended load latency | at most 8 cycles | 8 at every port and bank | bench run latency, 859222d |
 | Same-address atomic spacing | 1 cycle | 1 | bench run hot_atomic, 859222d |
 | Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | bench run workload, 859222d |
@@ -26,7 +26,7 @@ routed, and its own logic is over its cell ceiling. The open items are in `signo
 | Partition outline | aspect 1 to 1.5, 66% at the start | 86.832 x 129.6 um, aspect 1.49, 65.9% | bank-place-2, 0b0f3d5 |
 | Channels between partitions | at most 8 um | 2.16 um | top-place-2, 326fc1b |
 | Static IR drop | 1% partition, 2% top | 0.27% partition; top not run | bank-signoff-1 |
-| Top's own logic | at most 72,000 cells | 92,508 synthesized (miss) | top-place-2, 326fc1b |
+| Top's own logic | at most 72,000 cells | 66,896 synthesized | top-cts-2, a16f637 |
 | Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` not run | bank-signoff-1 |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
