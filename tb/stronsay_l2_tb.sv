@@ -96,6 +96,8 @@ module stronsay_l2_tb;
 
   // Delays are written with time literals so that the bench does not depend on
   // the time unit; a precision coarser than 1 ps would stop the clocks.
+  realtime core_rise_time = -1.0;
+
   initial begin
     real high_ns;
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -108,6 +110,7 @@ module stronsay_l2_tb;
     end
     forever begin
       #(high_ns * 1ns) core_clk = 1'b1;
+      core_rise_time = $realtime;
       #((core_period_ns - high_ns) * 1ns) core_clk = 1'b0;
     end
   end
@@ -194,8 +197,16 @@ module stronsay_l2_tb;
   // can reach the always blocks of that same edge.
   int unsigned accepts [PORTS];
 
+  // A caller that last waited on the fabric clock can land 1 ps later on a
+  // core edge, where the design and the monitor would race for the new
+  // inputs. Such a drive, and any in the low phase, moves to 1 ps after the
+  // next core edge.
   task automatic drive(int port, request_t request, int group, int phase);
     #(1ps);
+    if (core_clk !== 1'b1 || $realtime == core_rise_time) begin
+      @(posedge core_clk);
+      #(1ps);
+    end
     drive_request[port] = request;
     drive_group[port] = group;
     drive_phase[port] = phase;
@@ -1460,6 +1471,57 @@ module stronsay_l2_tb;
     end
   endtask
 
+  // the logged response to the request that port accepted at a cycle
+  function automatic int taken_at(int port, int unsigned accepted);
+    foreach (taken_log[i])
+      if (taken_log[i].port == port && taken_log[i].cycle - taken_log[i].latency == accepted)
+        return int'(taken_log[i].cycle);
+    return -1;
+  endfunction
+
+  // Three atomics to X, Y and X of one sub-bank, accepted in consecutive
+  // cycles with no other traffic in the bank, are answered in consecutive cycles.
+  function automatic void check_abc_timing(int ports [3], int unsigned accepted [3], string when);
+    int answered [3];
+    for (int i = 0; i < 3; i++)
+      answered[i] = taken_at(ports[i], accepted[i]);
+    if (accepted[1] != accepted[0] + 1 || accepted[2] != accepted[0] + 2)
+      report($sformatf("A/B/C %s accepted at cycles %0d, %0d, %0d, not consecutive", when, accepted[0],
+                       accepted[1], accepted[2]));
+    else if (answered[0] < 0 || answered[1] != answered[0] + 1 || answered[2] != answered[0] + 2)
+      report($sformatf("A/B/C %s accepted from cycle %0d answered at cycles %0d, %0d, %0d", when, accepted[0],
+                       answered[0], answered[1], answered[2]));
+  endfunction
+
+  task automatic abc_timing(int port, int bank, int sub);
+    logic [OP_BITS-1:0] ops [$];
+    ops = '{OP_ADD, OP_SWAP, OP_CAS32, OP_MAXU, OP_XOR, OP_SADD16, OP_MIN, OP_OR};
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] x;
+      logic [31:0] y;
+      int ports [3];
+      int unsigned accepted [3];
+      logic [OP_BITS-1:0] op;
+      x = private_addr(port, bank, sub, 4 * i + 2);
+      y = private_addr(port, bank, sub, 4 * i + 3 + 4 * (i % 2));
+      send(port, make(port, OP_STORE, x, random64()));
+      send(port, make(port, OP_STORE, y, random64()));
+      drain(port);
+      wait_cycles(2);
+      for (int k = 0; k < 3; k++) begin
+        op = ops[(2 * i + k + port) % ops.size()];
+        send(port, make(port, op, (k == 1) ? y : x, amo_operand(op, (k == 1) ? y : x)));
+        ports[k] = port;
+        accepted[k] = cycle - 1;
+      end
+      drain(port);
+      check_abc_timing(ports, accepted, $sformatf("from port %0d to bank %0d sub-bank %0d", port, bank, sub));
+      send(port, make(port, OP_LOAD, x));
+      send(port, make(port, OP_LOAD, y));
+      drain(port);
+    end
+  endtask
+
   task automatic zeros_over_ones(int port, int bank, int sub);
     for (int sram = 0; sram < SRAMS_PER_SUBBANK; sram++)
       for (int pace = 0; pace < 2; pace++) begin
@@ -1503,6 +1565,66 @@ module stronsay_l2_tb;
       end
       join_wait(workers);
     end
+
+    // A/B/C timing from one port, every bank and sub-bank, eight ports at a time
+    log_responses = 1;
+    taken_log.delete();
+    for (int round = 0; round < 2 * SUBBANKS; round++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        automatic int port = BANKS * (round / SUBBANKS) + b;
+        automatic int bank = (b + round) % BANKS;
+        automatic int sub = round % SUBBANKS;
+        running[workers]++;
+        fork
+          begin
+            abc_timing(port, bank, sub);
+            running[workers]--;
+          end
+        join_none
+      end
+      join_wait(workers);
+    end
+
+    // and from three ports, one request each in consecutive cycles
+    for (int round = 0; round < 2 * BANKS; round++) begin
+      int group;
+      int ports [3];
+      int unsigned accepted [3];
+      logic [31:0] x;
+      logic [31:0] y;
+      int unsigned start;
+      ports = '{round, (round + 5) % PORTS, (round + 11) % PORTS};
+      x = shared_addr(round % BANKS, (round / BANKS) % SUBBANKS, 108);
+      y = private_addr(ports[1], round % BANKS, (round / BANKS) % SUBBANKS, 18);
+      send(ports[0], make(ports[0], OP_STORE, x, random64()));
+      send(ports[1], make(ports[1], OP_STORE, y, random64()));
+      drain();
+      group = new_group();
+      start = cycle + 2;
+      fork
+        begin
+          wait_until(start);
+          send(ports[0], make(ports[0], (round % 2 == 0) ? OP_ADD : OP_MAXU, x, random64()), 0, group);
+          accepted[0] = cycle - 1;
+        end
+        begin
+          wait_until(start + 1);
+          send(ports[1], make(ports[1], OP_SWAP, y, random64()));
+          accepted[1] = cycle - 1;
+        end
+        begin
+          wait_until(start + 2);
+          send(ports[2], make(ports[2], (round % 2 == 1) ? OP_ADD : OP_XOR, x, random64()), 0, group);
+          accepted[2] = cycle - 1;
+        end
+      join
+      drain();
+      check_abc_timing(ports, accepted, $sformatf("from ports %0d, %0d, %0d", ports[0], ports[1], ports[2]));
+      send(ports[0], make(ports[0], OP_LOAD, x), 0, group, 2);
+      send(ports[1], make(ports[1], OP_LOAD, y));
+      resolve(group);
+    end
+    log_responses = 0;
 
     // two ports on one word, a pair of ports on each bank
     for (int p = 0; p < 8; p++) begin
@@ -1664,6 +1786,49 @@ module stronsay_l2_tb;
     drain(port);
   endtask
 
+  function automatic logic [31:0] sub_word_addr(int bank, int sub, int word);
+    return place(bank, sub, word % SRAMS_PER_SUBBANK, word / SRAMS_PER_SUBBANK);
+  endfunction
+
+  // LR and SC on words of one sub-bank that the port has to itself: a word
+  // and its complement, an SC one address bit away from the LR for every
+  // bit, and LR, SC and writes in consecutive cycles
+  task automatic resv_address_bits(int port, int bank, int sub);
+    int word;
+    logic [31:0] x;
+    logic [31:0] y;
+    word = $urandom_range((1 << SUB_WORD_BITS) - 1);
+    x = sub_word_addr(bank, sub, word);
+    y = sub_word_addr(bank, sub, ~word & ((1 << SUB_WORD_BITS) - 1));
+
+    // every bit at both values
+    send(port, make(port, OP_LR, x));
+    expect_sc(port, x, 1, "LR X, SC X");
+    send(port, make(port, OP_LR, y));
+    expect_sc(port, y, 1, "LR ~X, SC ~X");
+
+    // one bit away
+    for (int b = 0; b < SUB_WORD_BITS; b++) begin
+      send(port, make(port, OP_LR, (b % 2 == 0) ? x : y));
+      expect_sc(port, sub_word_addr(bank, sub, ((b % 2 == 0) ? word : ~word) ^ (1 << b)), 0,
+                $sformatf("SC one bit %0d away from the LR", b));
+    end
+
+    // back to back on one word and its neighbour
+    send(port, make(port, OP_LR, x));
+    send(port, make(port, OP_STORE, x, random64(), 8'($urandom())));
+    expect_sc(port, x, 0, "SC after the core's own store");
+    send(port, make(port, OP_LR, x));
+    send(port, make(port, OP_LR, y));
+    expect_sc(port, x, 0, "SC X after LR X, LR ~X");
+    send(port, make(port, OP_LR, y));
+    send(port, make(port, OP_LR, y));
+    expect_sc(port, y, 1, "SC after two LRs");
+    send(port, make(port, OP_LR, x));
+    send(port, make(port, OP_ADD, y, 64'd1));
+    expect_sc(port, x, 1, "SC X after an atomic to ~X");
+  endtask
+
   task automatic test_resv();
     int workers = join_open();
     logic [31:0] words [PORTS];
@@ -1709,6 +1874,25 @@ module stronsay_l2_tb;
     end
     join_wait(workers);
     drain();
+
+    // address bits of every reservation entry: in phase k port p owns sub-bank
+    // (p + k) / 8 of bank p + k, so that no two ports share a sub-bank
+    for (int phase = 0; phase < 2 * BANKS; phase++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        automatic int port = p;
+        automatic int bank = (p + phase) % BANKS;
+        automatic int sub = (p / BANKS + phase / BANKS) % SUBBANKS;
+        running[workers]++;
+        fork
+          begin
+            resv_address_bits(port, bank, sub);
+            running[workers]--;
+          end
+        join_none
+      end
+      join_wait(workers);
+      drain();
+    end
 
     // writes by another core clear a reservation; a load and a failing SC do not
     for (int kind = 0; kind < 7; kind++) begin
@@ -2115,6 +2299,29 @@ module stronsay_l2_tb;
     end
     reg_expect(REG_BASE, 32'h0006_0000, "after bad writes");
 
+    // transfers queued back to back, each starting as the last one's data
+    // phase ends, while the previous handshake is still returning to idle
+    for (int round = 0; round < 4; round++) begin
+      int ids [4];
+      logic [31:0] written;
+      written = 32'(round + 2) << WINDOW_LSB;
+      ids[0] = ahb_start(1, REG_BASE, written);
+      ids[1] = ahb_start(0, REG_BASE);
+      ids[2] = ahb_start(0, REG_COUNT_REQ);
+      ids[3] = ahb_start(0, (round % 2 == 0) ? REG_ERR_STATUS : REG_ID);
+      model.set_base(written);
+      for (int i = 0; i < 4; i++) begin
+        ahb_finish(ids[i], result);
+        if (result.error || result.aborted)
+          report($sformatf("back-to-back transfer %0d of round %0d: error %b aborted %b", i, round, result.error,
+                           result.aborted));
+        else if (i > 0 && result.rdata !== result.model_at_done)
+          report($sformatf("back-to-back read %0d of round %0d returns %08h, expected %08h", i, round,
+                           result.rdata, result.model_at_done));
+      end
+    end
+    check_registers("after back-to-back transfers");
+
     // writes to read-only registers change nothing
     for (int i = 0; i < 5; i++) begin
       logic [11:0] offsets [5];
@@ -2148,6 +2355,33 @@ module stronsay_l2_tb;
           request.addr[WINDOW_LSB + 2] = ~request.addr[WINDOW_LSB + 2];
         send(p, request);
         check_registers($sformatf("after a reject of cause %0d at port %0d", cause, p));
+      end
+
+    // one reject at a time on every port, each cause, with nothing else in flight
+    for (int round = 0; round < 3; round++)
+      for (int p = 0; p < PORTS; p++) begin
+        request_t request;
+        int cause;
+        string when;
+        cause = 1 + (p + round) % 3;
+        request = make(p, OP_BITS'($urandom_range(int'(OP_CAS32))), private_addr(p, $urandom_range(BANKS - 1),
+                       $urandom_range(SUBBANKS - 1), $urandom_range(1)), random64(), 8'($urandom()));
+        request.addr[2:0] = 3'($urandom());
+        if (cause == 1)
+          request.op = OP_ILLEGAL;
+        if (cause == 2)
+          request.core = PORT_BITS'(p + 1 + $urandom_range(PORTS - 2));
+        if (cause == 3)
+          request.addr[31:WINDOW_LSB] ^= WINDOW_BITS'($urandom_range(1, (1 << WINDOW_BITS) - 1));
+        drain();
+        wait_cycles(4);
+        send(p, request);
+        drain();
+        when = $sformatf("after a lone reject of cause %0d at port %0d", cause, p);
+        reg_expect(REG_ERR_STATUS, model.err_status(), when);
+        reg_expect(REG_ERR_ADDR, model.err_addr, when);
+        reg_expect(REG_COUNT_REJECT, model.count_reject, when);
+        reg_expect(REG_COUNT_REQ, model.count_req, when);
       end
 
     // cause priority: illegal opcode, then core ID, then window
@@ -2395,6 +2629,133 @@ module stronsay_l2_tb;
     every_bank("after core reset");
   endtask
 
+  // the uniform stream of the workload run, measured for a short window
+  task automatic stream_rate(string when, int cycles);
+    int unsigned start_cycle;
+    longint unsigned start_count;
+    real rate;
+    traffic_stop = 0;
+    fork
+      traffic_all(100000, mix_of(50, 25, 0, 25, 0, 0, 0, 8));
+      begin
+        wait_cycles(100);
+        start_cycle = cycle;
+        start_count = accepted_total;
+        wait_cycles(cycles);
+        rate = real'(accepted_total - start_count) / real'(cycle - start_cycle);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    drain();
+    $display("uniform stream %s: %0.2f requests per cycle", when, rate);
+    if (rate < 6.0)
+      report($sformatf("uniform stream %s: %0.2f requests per cycle, below 6", when, rate));
+  endtask
+
+  // A core reset with everything backed up: no port takes a response, so the
+  // port buffers, stations, bank queues, hub queues and every credit are full
+  // or out. Each sub-bank has a word that only value-preserving atomics reach,
+  // so its value is known whichever of them took effect.
+  task automatic stalled_core_reset();
+    int workers = join_open();
+    logic [31:0] hot [BANKS][SUBBANKS];
+    logic [63:0] value [BANKS][SUBBANKS];
+    int quiet;
+    set_base(32'h0006_0000);
+    restore_words(4);
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SUBBANKS; s++) begin
+        hot[b][s] = shared_addr(b, s, 120);
+        value[b][s] = random64();
+        send(b, make(b, OP_STORE, hot[b][s], value[b][s]));
+      end
+    drain();
+
+    for (int p = 0; p < PORTS; p++)
+      rsp_ready_percent[p] = 0;
+    traffic_stop = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      running[workers]++;
+      fork
+        begin
+          for (int i = 0; !traffic_stop; i++) begin
+            if (i % 3 == 0) begin
+              int b;
+              int s;
+              logic [OP_BITS-1:0] op;
+              logic [63:0] operand;
+              b = $urandom_range(BANKS - 1);
+              s = $urandom_range(SUBBANKS - 1);
+              case ($urandom_range(4))
+                0: begin op = OP_ADD; operand = 64'd0; end
+                1: begin op = OP_OR; operand = 64'd0; end
+                2: begin op = OP_AND; operand = '1; end
+                3: begin op = OP_SWAP; operand = value[b][s]; end
+                default: begin op = OP_MAXU; operand = 64'd0; end
+              endcase
+              send(port, make(port, op, hot[b][s], operand));
+            end else begin
+              send(port, random_request(port, mix_of(30, 15, 10, 25, 10, 10, 0, 4)));
+            end
+          end
+          running[workers]--;
+        end
+      join_none
+    end
+
+    // wait until every port has been closed for a while
+    quiet = 0;
+    for (int count = 0; quiet < 30; count++) begin
+      @(posedge core_clk);
+      #(1ps);
+      quiet = (req_ready === '0) ? quiet + 1 : 0;
+      if (count > 3000) begin
+        report($sformatf("ports still open 3000 cycles into the stall: req_ready %b", req_ready));
+        break;
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (outstanding[p] < PORT_RSP_DEPTH)
+        report($sformatf("port %0d: %0d responses open in the stall", p, outstanding[p]));
+
+    // rsp_ready rises only once the reset holds, so nothing drains before it
+    fork
+      core_reset();
+      begin
+        @(negedge core_rst_n);
+        for (int p = 0; p < PORTS; p++)
+          rsp_ready_percent[p] = 100;
+      end
+    join
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SUBBANKS; s++) begin
+        model.preset(word_index(hot[b][s]), value[b][s]);
+        hot[b][s] = (hot[b][s] & ~WINDOW_MASK) | model.base;
+      end
+    wait_ready();
+
+    // the held requests go first, then an atomic on every hot word
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      running[workers]++;
+      fork
+        begin
+          send(port, make(port, OP_ADD, hot[port % BANKS][(port / BANKS) % SUBBANKS], 64'd1));
+          running[workers]--;
+        end
+      join_none
+    end
+    join_wait(workers);
+    traffic_stop = 0;
+    drain();
+    check_registers("after a stalled core reset");
+    restore_words(4);
+    every_bank("after a stalled core reset");
+    stream_rate("after a stalled core reset", 600);
+  endtask
+
   task automatic fabric_reset_mid_traffic();
     mix_t mix;
     ahb_transfer_t first;
@@ -2486,6 +2847,65 @@ module stronsay_l2_tb;
     drain();
   endtask
 
+  // Every port offers a load through a core reset; the edge that accepts it,
+  // counted from the pin's rise, shows when the core logic left reset.
+  task automatic core_release_edge(string when, int expected);
+    int first [PORTS];
+    int unsigned taken [PORTS];
+    drain();
+    fork
+      core_reset();
+      begin
+        @(negedge core_rst_n);
+        wait_cycles(2);
+        for (int p = 0; p < PORTS; p++)
+          drive(p, make(p, OP_LOAD, private_addr(p, (p + 3) % BANKS, p % SUBBANKS, 0)), 0, 1);
+        @(posedge core_rst_n);
+        for (int p = 0; p < PORTS; p++) begin
+          taken[p] = accepts[p];
+          first[p] = 0;
+        end
+        for (int edge_count = 1; edge_count <= 12; edge_count++) begin
+          @(posedge core_clk);
+          #(1ps);
+          for (int p = 0; p < PORTS; p++)
+            if (first[p] == 0 && accepts[p] != taken[p]) begin
+              first[p] = edge_count;
+              drive_valid[p] = 1'b0;
+            end
+        end
+      end
+    join
+    for (int p = 0; p < PORTS; p++)
+      if (first[p] != expected)
+        report($sformatf("port %0d: request %s accepted at edge %0d after core_rst_n rose, expected edge %0d",
+                         p, when, first[p], expected));
+    drain();
+  endtask
+
+  // An ID read put on the bus as fabric_rst_n rises takes as long as any
+  // other ID read once the block is out of reset, and longer while its own
+  // synchronized reset still holds it.
+  task automatic fabric_release_length(string when, bit bypassed);
+    ahb_result_t result;
+    ahb_transfer_t first;
+    int plain;
+    int after;
+    ahb_access(0, REG_ID, 32'd0, 3'd2, result);
+    plain = int'(result.done_edge - result.address_edge);
+    first = ahb_make(0, REG_ID);
+    fabric_reset(FABRIC_RESET_CYCLES, 1, first);
+    ahb_finish(first.id, result);
+    after = int'(result.done_edge - result.address_edge);
+    if (result.error || result.aborted || result.rdata !== ID_VALUE)
+      report($sformatf("ID read as fabric_rst_n rose %s: error %b aborted %b data %08h", when, result.error,
+                       result.aborted, result.rdata));
+    $display("ID read %s: %0d fabric cycles, %0d as fabric_rst_n rose", when, plain, after);
+    if (bypassed ? (after != plain) : (after <= plain))
+      report($sformatf("ID read as fabric_rst_n rose %s took %0d fabric cycles against %0d for a plain one", when,
+                       after, plain));
+  endtask
+
   task automatic test_resets();
     int id;
     ahb_result_t result;
@@ -2498,6 +2918,7 @@ module stronsay_l2_tb;
     core_reset_mid_traffic(7, 0);
     fabric_reset_mid_traffic();
     core_reset_mid_traffic(12, 1);
+    stalled_core_reset();
 
     // a register access while the core side is in reset ends with ERROR
     fork
@@ -2548,8 +2969,16 @@ module stronsay_l2_tb;
     restore_words(4);
     every_bank("after the reset sweep");
 
-    // both resets once more with the synchronizers bypassed, as under test
+    // Released in mid-cycle, the pin reaches the logic two edges later, and
+    // req_ready comes from a flop one edge after that, so the fourth edge is
+    // the first to accept; with the synchronizers bypassed it is the second.
+    core_release_edge("in functional mode", 4);
+    fabric_release_length("in functional mode", 0);
     test_mode = 1'b1;
+    core_release_edge("in test mode", 2);
+    fabric_release_length("in test mode", 1);
+
+    // both resets once more with the synchronizers bypassed, as under test
     core_reset();
     wait_ready();
     check_registers("after a core reset in test mode");
