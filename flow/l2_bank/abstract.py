@@ -5,8 +5,10 @@ Usage: abstract.py IN.lef OUT.lef    cut the obstructions back around every pin
        abstract.py --check FILE.lef  exit 1 if an obstruction comes nearer a pin than the gap
 
 The abstract from the router blocks each metal layer over the whole die. Around a signal pin
-the obstruction is cut back by one track pitch on either side and up to the die's edge, from
-where the top's wire comes in. Around a supply pin it is cut back by the layer's spacing, so
+the obstruction is cut back by one and a half track pitches on either side and up to the die's
+edge, from where the top's wire comes in. The obstruction counts as wide metal, whose spacing
+rule asks more than the layer's minimum: with one pitch the router found no access point on any
+pin. Around a supply pin it is cut back by the layer's spacing, so
 that the top's vias can land on the strap. Exit 2 when the input cannot be read.
 """
 
@@ -84,7 +86,7 @@ def windows(size, pins):
                 gap = SPACING[layer]
                 box = (x1 - gap, y1 - gap, x2 + gap, y2 + gap)
             else:
-                gap = PITCH[layer]
+                gap = 1.5 * PITCH[layer]
                 box = [x1 - gap, y1 - gap, x2 + gap, y2 + gap]
                 # open the way to the nearest edge of the die
                 edges = {0: x1, 2: width - x2, 1: y1, 3: height - y2}
