@@ -7,4 +7,5 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
 close $summary
-report_failing_paths -format tsv -max_count 200 -file $::env(REPORTS_DIR)/5_1_grt_failing.tsv
+source [file join [file dirname [info script]] failing_paths.tcl]
+write_failing_paths $::env(REPORTS_DIR)/5_1_grt_failing.tsv 200

@@ -31,7 +31,8 @@ if {$::env(PARASITICS) ne "extracted"} {
 set stem $reports/${stage}_${mode}_$corner
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > ${stem}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > ${stem}_hold.rpt
-report_failing_paths -format tsv -max_count 200 -file ${stem}_failing.tsv
+source [file join [file dirname [info script]] failing_paths.tcl]
+write_failing_paths ${stem}_failing.tsv 200
 set lines [list \
   "stage           $stage" \
   "mode            $mode" \
