@@ -264,6 +264,13 @@ About 2,240 wires cross the spine just north of the hub, more than the M3, M5 an
 buses between the port strips and the hub run on M7 over the bank columns, with M6 for the sideways legs, and the
 spine's own M3 and M5 carry the hub and the bank buses.
 
+As built, the spine is 110.16 um wide, not 36. The hub came out at about 8,200 um2 of cells, and its request crossbar
+gives every port's two front slots to all eight bank muxes, so about 3,900 hub nets cross the hub's middle from north
+to south. At 84 um global routing counted 8,152 nets across a band of the hub for 8,088 tracks and stopped
+on congestion; at 110 um, with 15% of each layer kept back for detailed routing in place of 25%, it passed. Splitting
+each bank's mux into a north and a south half was tried at placement: it cut the nets across the middle by a fifth
+only, and added 5,400 cells, so it was not kept. The record of the top's routing in runs/ has the figures.
+
 Budgets
 -------
 

@@ -34,11 +34,16 @@ export SCAN_PORTS_FREE = 1
 
 # floorplan
 # The hub and the register block take about 11,700 um2 of cells. At half density, so that the crossbars
-# route, they fill the spine beside the two inner bank rows when it is about 84 um wide. The strips hold
-# about 2,150 um2 each, under 40% of a 21.6 um band along the die edge.
-export SPINE_WIDTH = 84.24
+# route, they fill the spine beside the two inner bank rows when it is about 84 um wide. But every port's two
+# front slots reach all eight bank muxes, so about 3,900 nets cross the hub's middle from north to south;
+# at 84 um global routing counted 8,152 nets across a band of the hub for 8,088 tracks, with
+# 155% demand at the peak. At 110 um the spine has 30% more vertical tracks, and global routing passes. The
+# strips hold about 2,150 um2 each, under 40% of a 21.6 um band along the die edge.
+export SPINE_WIDTH = 110.16
 export BANK_CHANNEL = 2.0
 export PORT_STRIP_HEIGHT = 21.6
+# layers of the buses between the strips and the hub (bus_layers.tcl)
+export BUS_LAYERS = M4-M7
 export PRE_FLOORPLAN_TCL = $(STRONSAY_L2_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(STRONSAY_L2_FLOW)/floorplan.tcl
 export FASTROUTE_TCL = $(STRONSAY_L2_FLOW)/track_plan.tcl
@@ -82,7 +87,15 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(STRONSAY_L2_FLOW)/track_plan.tcl
+# The flow's repair on global routes found one slew violation, yet added 38,691 buffers on 35,730 nets, most of them
+# into or over the partitions for sharper edges that no limit of the library or the sign-off asks for,
+# and another 9,723 hold buffers behind them: the top grew from 116,571 cells to 162,546. Repair of setup and hold
+# runs on extracted wires in the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(STRONSAY_L2_FLOW)/global_route_summary.tcl
+
+# final report: resistance of M8 and M9 for the power grid analysis
+export PRE_FINAL_REPORT_TCL = $(STRONSAY_L2_FLOW)/final_rc.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -43,9 +43,17 @@ TOP_LATE_SETTINGS = $(TOP_PNR_SETTINGS) BANK_FAST_LIB=$(abspath $(TOP_BANK_FAST_
 TOP_SETTINGS = $(TOP_CONFIG) $(TOOLS_DIR)/pnr_options.mk
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(TOP_BANK_LIB),$(TOP_SYNTH_LIBS))) $(TOP_BANK_FAST_LIB)
 TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
-  $(addprefix $(TOP_FLOW)/,pre_cts.tcl cts.tcl report_stage.tcl)
+  $(addprefix $(TOP_FLOW)/,pre_cts.tcl cts.tcl report_stage.tcl failing_paths.tcl)
+TOP_GRT_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
+  $(addprefix $(TOP_FLOW)/,track_plan.tcl global_route_summary.tcl failing_paths.tcl)
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/grt.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,report_stage.tcl failing_paths.tcl)
+TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,eco.tcl report_stage.tcl)
+TOP_BANK_GDS := build/l2_bank/final.gds
+TOP_FINAL_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_GDS) $(TOP_FLOW)/final_rc.tcl
+TOP_EQ_INPUTS = $(TOP_BUILD)/final.v $(TOP_RTL) $(TOP_SYNTH_LIBS) $(TOP_BUILD)/synth.v $(TOOLS_DIR)/tools.mk
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) picture-$(TOP) check-$(TOP) clean-$(TOP)
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) \
+  eq-$(TOP) picture-$(TOP) check-$(TOP) clean-$(TOP)
 
 PLACE_TARGETS += place-$(TOP)
 
@@ -53,6 +61,11 @@ synth-$(TOP): $(TOP_BUILD)/synth.v
 floorplan-$(TOP): $(TOP_BUILD)/floorplan.odb
 place-$(TOP): $(TOP_BUILD)/place.odb
 cts-$(TOP): $(TOP_BUILD)/cts.odb
+grt-$(TOP): $(TOP_BUILD)/grt.odb
+route-$(TOP): $(TOP_BUILD)/route.odb
+eco-$(TOP): $(TOP_BUILD)/eco.odb
+final-$(TOP): $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
+eq-$(TOP): $(TOP_BUILD)/eq/equivalent
 picture-$(TOP): $(TOP_BUILD)/placed.png
 
 # stamps
@@ -65,6 +78,16 @@ $(TOP_STAMPS)/place: FORCE $(TOP_BUILD)/floorplan.odb
 	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$(TOP_PNR_SETTINGS) $(shell $(PNR_VERSION)))
 $(TOP_STAMPS)/cts: FORCE $(TOP_BUILD)/place.odb
 	$(call content_stamp,$@,$(TOP_CTS_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
+$(TOP_STAMPS)/grt: FORCE $(TOP_BUILD)/cts.odb
+	$(call content_stamp,$@,$(TOP_GRT_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
+$(TOP_STAMPS)/route: FORCE $(TOP_BUILD)/grt.odb
+	$(call content_stamp,$@,$(TOP_ROUTE_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
+$(TOP_STAMPS)/eco: FORCE $(TOP_BUILD)/route.odb
+	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
+$(TOP_STAMPS)/eq: FORCE $(TOP_BUILD)/final.odb
+	$(call content_stamp,$@,$(TOP_EQ_INPUTS),$(shell $(EQUIVALENCE_VERSION)) $(shell $(SYNTHESIS_VERSION)))
+$(TOP_STAMPS)/final: FORCE $(TOP_BUILD)/eco.odb $(TOP_BANK_GDS)
+	$(call content_stamp,$@,$(TOP_FINAL_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
 
 # synthesis of the spine, port strips and register block around the eight partitions
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth
@@ -134,6 +157,77 @@ $(TOP_BUILD)/cts.odb: $(TOP_STAMPS)/cts
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts.sdc
 	$(call top_stage_report,cts,placement)
+
+# global routing, with the flow's repair on the routes' parasitics; overflow and slack are read here,
+# before the detailed router starts
+$(TOP_BUILD)/grt.odb: $(TOP_STAMPS)/grt
+	$(call top_stage_from,$(TOP_BUILD)/cts,4_cts)
+	rm -f $(TOP_RESULTS)/5_*
+	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,do-5_1_grt,$(TOP_LATE_SETTINGS))
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt.sdc
+	@mkdir -p $(TOP_BUILD)/reports
+	cp $(TOP_ORFS)/reports/asap7/$(TOP)/base/5_1_grt_summary.rpt $(TOP_ORFS)/reports/asap7/$(TOP)/base/5_1_grt_failing.tsv \
+	  $(TOP_BUILD)/reports/
+	@grep -h -A12 "Final congestion report" $(TOP_ORFS)/logs/asap7/$(TOP)/base/5_1_grt.log | tail -13 \
+	  > $(TOP_BUILD)/reports/grt_overflow.rpt
+	@cat $(TOP_BUILD)/reports/5_1_grt_summary.rpt $(TOP_BUILD)/reports/grt_overflow.rpt
+
+# detailed routing and fill
+$(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
+	$(call top_stage_from,$(TOP_BUILD)/grt,5_1_grt)
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
+	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	  $(TOP_LATE_SETTINGS))
+	cp $(TOP_RESULTS)/5_route.odb $@
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
+	cp $(TOP_ORFS)/logs/asap7/$(TOP)/base/5_2_route.json $(TOP_BUILD)/reports/route.json
+	$(call top_stage_report,route,extracted)
+
+# the last setup and hold misses on extracted wires, as a database of its own
+$(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
+	$(call top_stage_from,$(TOP_BUILD)/route,5_route)
+	rm -f $(TOP_RESULTS)/5_eco.odb
+	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,run,$(TOP_LATE_SETTINGS) \
+	  RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco) > $(TOP_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
+	@cat $(TOP_ORFS)/reports/asap7/$(TOP)/base/eco_slack.rpt
+	cp $(TOP_RESULTS)/5_eco.odb $@
+	cp $(TOP_BUILD)/route.sdc $(TOP_BUILD)/eco.sdc
+	$(call top_stage_report,eco,extracted)
+
+# final database, DEF, netlist and GDS with the partition's layout merged in
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
+	$(call top_stage_from,$(TOP_BUILD)/eco,5_route)
+	rm -f $(TOP_RESULTS)/6_*
+	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,do-finish do-gds,$(TOP_LATE_SETTINGS) \
+	  ADDITIONAL_GDS=$(abspath $(TOP_BANK_GDS)))
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
+
+# equivalence of the final netlist with the RTL in functional mode, the partitions compared at their pins:
+# scan_en and test_mode held at 0, and the scan outputs off both sides
+TOP_EQ := $(TOP_BUILD)/eq
+$(TOP_EQ)/equivalent: $(TOP_STAMPS)/eq
+	rm -rf $(TOP_EQ)
+	mkdir -p $(TOP_EQ)/in
+	$(call equivalence_reference,$(TOP),$(TOP_EQ)/in/ref.v,$(TOP_RTL),$(TOP_SYNTH_LIBS),scan_out) \
+	  > $(TOP_EQ)/reference.log 2>&1 || { tail -5 $(TOP_EQ)/reference.log; exit 1; }
+	$(call netlist_without_outputs,$(TOP_BUILD)/final.v,$(TOP_EQ)/in/net.v,scan_out)
+	cp -r $(TOP_BUILD)/synth/stages $(TOP_EQ)/in/stages
+	$(call equivalence_job,$(TOP_EQ)/job.yaml,$(TOP),$(TOP_SYNTH_LIBS),core_clk fabric_clk,scan_en=0 test_mode=0,in/stages)
+	cd "$$(realpath $(TOP_EQ))" && $(call equivalence_check,job.yaml) > check.log 2>&1 \
+	  || { tail -3 check.log; exit 1; }
+	@tail -1 $(TOP_EQ)/check.log
+	touch $@
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(TOP_SYNTH_LEFS)" \
+	  $(call picture_script,$(TOP_FLOW)/picture.tcl,$(TOP_BUILD)/final_picture.log)
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
 	DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(TOP_SYNTH_LEFS)" \
