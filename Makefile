@@ -39,3 +39,25 @@ bench-four-state:
 doc/images/stronsay_l2_placed.png: build/stronsay_l2/placed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 300x $@
+
+# The top's power feed points, written from the final DEF's M9 straps and committed; the sign-off target
+# checks that the committed file still matches the layout.
+TOP_POWER_SOURCES := signoff/stronsay_l2.power.toml
+.PHONY: power-sources check-power-sources
+power-sources: build/stronsay_l2/final.def
+	$(PYTHON) scripts/bump_sources.py $< $(TOP_POWER_SOURCES)
+
+check-power-sources: build/stronsay_l2/final.def
+	$(PYTHON) scripts/bump_sources.py $< build/stronsay_l2/power.toml
+	cmp build/stronsay_l2/power.toml $(TOP_POWER_SOURCES)
+
+# Every level from a clean checkout to GDS, sign-off on each (one whole run at a time, the partition first,
+# since the top reads its report) and the project's own checks. Outside CI: it takes about two hours.
+SIGNOFF_CORES ?= 4
+.PHONY: signoff
+signoff:
+	$(MAKE) place-l2_bank final-l2_bank views-l2_bank eq-l2_bank check-l2_bank
+	signoff run signoff/l2_bank.toml -j $(SIGNOFF_CORES)
+	$(MAKE) place-stronsay_l2 final-stronsay_l2 eq-stronsay_l2 check-stronsay_l2 check-power-sources
+	signoff run signoff/stronsay_l2.toml -j $(SIGNOFF_CORES)
+	$(MAKE) checks

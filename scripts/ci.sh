@@ -30,15 +30,19 @@ step lock signoff lock
 step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-l2_bank
 step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-stronsay_l2
 
-# flow at full size: the partition through routing and its views, the top through its clock tree
+# flow at full size: each level through detailed routing, its ECO and its final GDS, with the partition's views
 step flow-l2_bank make --no-print-directory place-l2_bank final-l2_bank views-l2_bank
 step gate-l2_bank python3 -B scripts/flow_gate.py l2_bank build/l2_bank/reports/final_summary.rpt \
   build/l2_bank/orfs/logs/asap7/l2_bank/base/5_2_route.json
 step equivalence-l2_bank make --no-print-directory eq-l2_bank
-step flow-stronsay_l2 make --no-print-directory place-stronsay_l2 cts-stronsay_l2
+step flow-stronsay_l2 make --no-print-directory place-stronsay_l2 cts-stronsay_l2 final-stronsay_l2
 step gate-stronsay_l2-place python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/place_summary.rpt -
 step gate-stronsay_l2-cts-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/cts_func_SS.rpt -
 step gate-stronsay_l2-cts-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/cts_func_FF.rpt -
+step gate-stronsay_l2-eco-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_SS.rpt \
+  build/stronsay_l2/reports/route.json
+step gate-stronsay_l2-eco-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_FF.rpt -
+step equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
 
 # early sign-off on the placed layouts
 step early-l2_bank signoff run signoff/l2_bank.toml --early build/l2_bank/placed.def --out build/ci/early-l2_bank
@@ -55,6 +59,11 @@ step utilization-l2_bank make --no-print-directory check-util-l2_bank
 step clock-l2_bank make --no-print-directory check-clock-l2_bank
 step scan-l2_bank make --no-print-directory check-scan-l2_bank
 step scan-stronsay_l2 make --no-print-directory check-scan-stronsay_l2
+step clock-stronsay_l2 make --no-print-directory check-clock-stronsay_l2
+step channels make --no-print-directory check-channels
+step crossing make --no-print-directory check-crossing
+step clock-flat make --no-print-directory check-clock-flat
+step power-sources make --no-print-directory check-power-sources
 step reset-xcheck make --no-print-directory xcheck
 
 if [ "$failed" -gt 0 ]; then

@@ -1,4 +1,4 @@
-include = "signoff/stronsay_l2.limits.toml"
+include = ["signoff/stronsay_l2.limits.toml", "signoff/stronsay_l2.power.toml"]
 design = "design.json"
 patience = 4
 
