@@ -10,6 +10,11 @@ foreach netlist [list $::env(TOP_NETLIST) $::env(PARTITION_NETLIST)] {
 link_design -hier $::env(TOP)
 
 unset -nocomplain ::env(SCAN_PORTS_FREE)
+# Behind a clock tree the SDC counts the port delays from the tree's arrival, as sign-off does; without this
+# the ports' paths read about 400 ps of false hold misses on propagated clocks.
+if {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 
 read_spef $::env(TOP_SPEF)
