@@ -89,3 +89,53 @@ an estimate.
      - not read
      - not routed
      - 115,915 cells, 49,138 of them buffers; 66,896 synthesized
+   * - top-grt-1
+     - ``stronsay_l2``
+     - 742b0cd, 84 um spine
+     - global routing, stopped on congestion
+     - not read
+     - not read
+     - not read
+     - 84,017 gcell overflows, 155% at the peak
+     - not routed
+     - 257.904 x 568.080 um
+   * - top-route-1
+     - ``stronsay_l2``
+     - 742b0cd, 110 um spine, buses on M6 and M7
+     - detailed routing, stopped
+     - -8.3 (global routes)
+     - -64.6 (global routes)
+     - +5.5 (FF, global routes)
+     - 106 gcell overflows
+     - 327,976
+     - 283.824 x 568.080 um
+   * - top-route-2
+     - ``stronsay_l2``
+     - 742b0cd, buses on M3 to M7
+     - detailed routing
+     - -48.2
+     - -3,785
+     - +4.7 (FF)
+     - not read
+     - 0
+     - 159,556 cells
+   * - top-route-3
+     - ``stronsay_l2``
+     - 742b0cd, buses on M4 to M7
+     - detailed routing
+     - +2.2
+     - 0
+     - +5.7 (FF)
+     - not read
+     - 0
+     - 162,546 cells
+   * - top-route-4
+     - ``stronsay_l2``
+     - 6632e78
+     - ECO and GDS
+     - +0.2
+     - 0
+     - +1.5 (FF)
+     - 106 gcell overflows
+     - 0
+     - 283.824 x 568.080 um, 116,609 cells

@@ -1,0 +1,96 @@
+Top routing
+===========
+
+The first routing of ``stronsay_l2`` took six runs. Each changed one cause that the previous run's report showed.
+Timing figures are the flow's own (the router's timer on extracted wires, or on global routes where so marked), with the
+scan ports held as in sign-off; paths through the SRAMs rest on their typical-only view and are estimates.
+
+Pin access
+----------
+
+Global routing first stopped before it began: the router found no access point on any of the partition's 1,584
+instance pins. A one-instance test with the partition's abstract reproduced it. Without the abstract's M4
+obstruction every pin had access; with it cut back one track pitch around each pin (0.048 um), none did. The
+obstruction counts as wide metal, whose spacing rule asks more than the layer's minimum, and at 1.5 pitches every
+pin had access. ``flow/l2_bank/abstract.py`` now cuts 1.5 pitches; the views were written again from the same
+routed partition.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - top-grt-1
+     - 84 um spine, 25% of each layer kept back
+     - global routing stopped on congestion: 8,152 nets had to cross a 31 um band of the hub for 8,088 tracks;
+       demand 155% at the peak, 84,017 gcell overflows in the last pass
+   * - (placement trial)
+     - each bank's mux split into a north and a south half in the RTL
+     - nets across the hub's middle at y = 266 um: 3,058 for 3,855; at 290 um 3,400 for 3,325. Synthesis gave
+       72,269 cells for 66,896, over the 72,000 ceiling. Not kept
+   * - top-route-1
+     - 110 um spine, 15% kept back; buses held to M6 and M7
+     - global routing passed (106 gcell overflows, setup -8.3 ps at SS on global routes). The detailed router left
+       399,141 violations after its first pass, 101,804 of them shorts on M7 all along the spine, and 327,976 after the
+       second, and stopped: the strip-to-hub buses and their repeaters filled the spine's M7
+   * - top-route-2
+     - buses on M3 to M7
+     - 0 router violations; setup -48.2 ps at SS, hold +4.7 ps at FF; 159,556 cells, 30,627 of them hold buffers
+   * - top-route-3
+     - buses on M4 to M7
+     - 0 router violations; setup +2.2 ps at SS, hold +5.7 ps at FF; 162,546 cells, 32,174 hold buffers. Repair
+       on global routes found one slew violation yet buffered 35,730 nets (38,691 buffers), most of them into or
+       over the partitions for sharper edges that no limit asks for, and added 9,723 hold buffers behind them
+   * - top-route-4
+     - no repair on global routes; ECO rounds on extracted wires
+     - after detailed routing setup -44.3 ps at SS (TNS -1.6 ns), hold -4.0 ps at FF at 36 ends; 116,571 cells,
+       0 router violations. See the ECO below
+
+A scan order that keeps the flops of one clock gate together was tried on the top-route-3 settings. After the
+clock tree it had 10,810 hold buffers for 16,055, but setup at SS read -100.9 ps for +2.6; the cause was not
+looked into, and the change was not kept.
+
+ECO of top-route-4
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Setup, SS
+     - Hold, FF
+     - Cells added
+   * - one round, hold margin 5 ps
+     - -8.4 ps
+     - +6.4 ps
+     - 8,693 (8,513 hold buffers for 36 failing ends)
+   * - three rounds, hold margin 2 ps
+     - 0.0 ps
+     - +5.0 ps
+     - 8,513
+   * - three rounds, only the failing hold ends (kept)
+     - +0.2 ps
+     - +2.1 ps (+1.5 ps with the scan ports held)
+     - 38
+
+The hold repair pads every end that meets by less than its margin at both corners, and the routed top met hold at
+SS by only 4.5 ps, so either margin padded thousands of ends that met. The kept ECO pads only the 36 ends that miss.
+
+Final layout (top-route-4, commit 6632e78)
+------------------------------------------
+
+- Die 283.824 x 568.080 um, eight partitions in two columns, 2.16 um channels, spine 110.16 um.
+- 116,609 cells (clock tree 1,812 cells, 16,093 hold buffers), SLVT 14.8%, 66% of the die used with the partitions.
+- 0 router violations; wire 2.15 m, 1.82 million vias.
+- Flow timing: setup +0.2 ps at SS, hold +1.5 ps at FF.
+- Project checks on it: ``check-crossing`` (flat, both levels' extracted parasitics, all eight copies) setup +0.2 ps
+  at SS and hold +2.1 ps at FF, every partition-crossing pin within its budget; ``check-clock-stronsay_l2``
+  core_clk insertion 446.2 to 563.0 ps, skew 55.6 ps, partitions' clock pins at 280.3 to 335.9 ps;
+  ``check-clock-flat`` 437.7 to 563.0 ps, skew 61.7 ps over 36,165 registers; ``check-channels`` 2.16 um;
+  ``check-slvt-stronsay_l2`` 14.8%.
+- The flow's own IR analysis, with its default activity and every M9 strap as a source, read 5.12% on VDD and
+  4.98% on VSS. Sign-off's, at the workload's activity from the bump positions, is in the sign-off record.
