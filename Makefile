@@ -61,3 +61,13 @@ signoff:
 	$(MAKE) place-stronsay_l2 final-stronsay_l2 eq-stronsay_l2 check-stronsay_l2 check-power-sources
 	signoff run signoff/stronsay_l2.toml -j $(SIGNOFF_CORES)
 	$(MAKE) checks
+
+# the README's picture of the routed top, made from the top's final layout picture
+doc/images/stronsay_l2_final.png: build/stronsay_l2/final.png
+	mkdir -p $(dir $@)
+	convert $< -resize 400x $@
+
+# the README's picture of the routed partition
+doc/images/l2_bank_final.png: build/l2_bank/final.png
+	mkdir -p $(dir $@)
+	convert $< -resize 300x $@

@@ -225,9 +225,9 @@ $(TOP_EQ)/equivalent: $(TOP_STAMPS)/eq
 	@tail -1 $(TOP_EQ)/check.log
 	touch $@
 
-$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/final_picture.tcl
 	DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(TOP_SYNTH_LEFS)" \
-	  $(call picture_script,$(TOP_FLOW)/picture.tcl,$(TOP_BUILD)/final_picture.log)
+	  $(call picture_script,$(TOP_FLOW)/final_picture.tcl,$(TOP_BUILD)/final_picture.log)
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
 	DEF=$(abspath $<) IMAGE=$(abspath $@) LEFS="$(TOP_SYNTH_LEFS)" \
