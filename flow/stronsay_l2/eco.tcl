@@ -44,35 +44,11 @@ proc net_pins {block} {
   return $found
 }
 
-close [open $reports/eco_slack.rpt w]
-extract
-report_slack before
-
-# Rounds of repair, each on the last round's extracted wires, until nothing misses or eco_rounds have run. Each
-# round repairs only the side that misses. Hold repair pads every end that meets by less than its margin, at
-# both corners, so the ECO takes a margin of its own and pads only the ends that miss it: the first routed top
-# met hold by 4.5 ps at SS and missed by 4.0 ps at 36 ends at FF, and repair with a margin of 5 ps, or of 2 ps,
-# added about 8,500 hold buffers for them.
-set eco_rounds 3
-set eco_hold_margin 2
-set block [ord::get_db_block]
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set sides {}
-  if {[worst_slack -max] < 0} { lappend sides -setup }
-  if {[worst_slack -min] < 0} { lappend sides -hold }
-  if {![llength $sides]} break
-  set before [net_pins $block]
-
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  remove_fillers
-  global_route -start_incremental
-  repair_timing {*}$sides -setup_margin 0 -hold_margin $eco_hold_margin -hold_missed_only
+# Lays the wires again of the nets whose pins changed, moved or sit on a resized cell since BEFORE, after the
+# edits that the caller made between global_route -start_incremental and this call.
+proc reroute_changed {before label} {
+  set block [ord::get_db_block]
   detailed_placement
-
-  # Nets whose pins changed, moved or sit on a resized cell lose their wires, and the router
-  # lays them again.
   set touched 0
   dict for {name pins} [net_pins $block] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -81,13 +57,110 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     incr touched
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 0
+  detailed_route -output_drc $::reports/5_eco_drc.rpt -verbose 0
   filler_placement $::env(FILL_CELLS)
   global_connect
-  utl::info FLW 951 "eco.tcl: round $round, [join $sides { and }], $touched nets routed again"
-
+  utl::info FLW 951 "eco.tcl: $label, $touched nets routed again"
   extract
-  report_slack "round$round"
+  report_slack $label
+}
+
+proc start_edit {} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set before [net_pins [ord::get_db_block]]
+  remove_fillers
+  global_route -start_incremental
+  return $before
+}
+
+close [open $reports/eco_slack.rpt w]
+extract
+report_slack before
+set block [ord::get_db_block]
+
+# Design rules first. test_mode is held by case analysis in the functional SDC, so no step buffered its net, which
+# runs from the south edge to all eight partitions: the first sign-off read 2.9 ns of slew at their pins. It gets
+# a chain of repeaters up the middle of the spine, one at each bank row, which drives that row's two partitions
+# and the next repeater. Input ports that reach logic with no buffer among their loads get one of their own, as
+# sign-off asks (11 ports in the first sign-off).
+set before [start_edit]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+# every load of the net goes with the bank row nearest to it
+set rows [dict create]
+set test_iterms [[[$block findBTerm test_mode] getNet] getITerms]
+foreach iterm $test_iterms {
+  if {[[[$iterm getInst] getMaster] getName] eq "l2_bank"} {
+    lassign [$iterm getAvgXY] found x y
+    dict set rows [expr {round($y / double($dbu))}] {}
+  }
+}
+foreach iterm $test_iterms {
+  lassign [$iterm getAvgXY] found x y
+  set y [expr {$y / double($dbu)}]
+  set nearest [lindex [lsort -real -index 1 [lmap row [dict keys $rows] { list $row [expr {abs($row - $y)}] }]] 0 0]
+  dict lappend rows $nearest "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set next {}
+set repeaters 0
+foreach y [lsort -integer -decreasing [dict keys $rows]] {
+  set loads [get_pins [concat [dict get $rows $y] $next]]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -load_pins_on_diff_nets \
+    -location [list $middle $y] -buffer_name test_mode_rep -net_name test_mode_rep]
+  set next [get_full_name [get_pins [get_full_name $buffer]/A]]
+  incr repeaters
+}
+utl::info FLW 953 "eco.tcl: test_mode, $repeaters repeaters"
+
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {[regexp {^(core_clk|fabric_clk|test_mode)$} $name]} continue
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {$buffered} continue
+  regsub -all {[^A-Za-z0-9_]} $name _ stem
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $port] \
+    -buffer_name port_${stem} -net_name port_${stem}
+  incr port_buffers
+}
+utl::info FLW 952 "eco.tcl: $port_buffers input ports buffered"
+reroute_changed $before rules
+
+# Rounds of repair, each on the last round's extracted wires, until nothing misses or eco_rounds have run. Each
+# round repairs only the side that misses. Hold repair pads every end that meets by less than its margin, at
+# both corners, so the ECO pads only the ends that miss the margin: the first routed top met hold by 4.5 ps at SS
+# and missed by 4.0 ps at 36 ends at FF, and repair with a margin of 5 ps, or of 2 ps, added about 8,500 hold
+# buffers for them. The margins cover the difference between this timer and sign-off's: with no setup margin and
+# 2 ps for hold, sign-off found one end 0.4 ps short of setup at SS and two 1.9 ps short of hold at FF.
+set eco_rounds 3
+set eco_setup_margin 3
+set eco_hold_margin 5
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set sides {}
+  if {[worst_slack -max] < $eco_setup_margin} { lappend sides -setup }
+  if {[worst_slack -min] < $eco_hold_margin} { lappend sides -hold }
+  if {![llength $sides]} break
+  set before [start_edit]
+  repair_timing {*}$sides -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -hold_missed_only
+  reroute_changed $before "round$round"
+}
+
+# Hold in shift mode, whose ports have budgets of their own: the end of the register block's fabric chain at
+# scan_out[47] missed its output hold by 4.9 ps at FF.
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[worst_slack -min] < $eco_hold_margin} {
+  set before [start_edit]
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  reroute_changed $before shift
 }
 
 write_db $::env(RESULTS_DIR)/5_eco.odb

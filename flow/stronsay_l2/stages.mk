@@ -47,7 +47,8 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LI
 TOP_GRT_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
   $(addprefix $(TOP_FLOW)/,track_plan.tcl global_route_summary.tcl failing_paths.tcl)
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/grt.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,report_stage.tcl failing_paths.tcl)
-TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,eco.tcl report_stage.tcl)
+TOP_SHIFT_SDC := constraints/$(TOP)/shift.sdc
+TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,eco.tcl report_stage.tcl)
 TOP_BANK_GDS := build/l2_bank/final.gds
 TOP_FINAL_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_GDS) $(TOP_FLOW)/final_rc.tcl
 TOP_EQ_INPUTS = $(TOP_BUILD)/final.v $(TOP_RTL) $(TOP_SYNTH_LIBS) $(TOP_BUILD)/synth.v $(TOOLS_DIR)/tools.mk
@@ -189,7 +190,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
 	$(call top_stage_from,$(TOP_BUILD)/route,5_route)
 	rm -f $(TOP_RESULTS)/5_eco.odb
 	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,run,$(TOP_LATE_SETTINGS) \
-	  RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco) > $(TOP_BUILD)/eco.log 2>&1 \
+	  RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC))) \
+	  > $(TOP_BUILD)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	@cat $(TOP_ORFS)/reports/asap7/$(TOP)/base/eco_slack.rpt
 	cp $(TOP_RESULTS)/5_eco.odb $@
@@ -210,7 +212,8 @@ $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
 
 # equivalence of the final netlist with the RTL in functional mode, the partitions compared at their pins:
-# scan_en and test_mode held at 0, and the scan outputs off both sides
+# scan_en and test_mode held at 0, and the scan outputs off both sides. The checker is given the libraries by their
+# real paths, since it runs in its own folder and refuses a path through a symbolic link.
 TOP_EQ := $(TOP_BUILD)/eq
 $(TOP_EQ)/equivalent: $(TOP_STAMPS)/eq
 	rm -rf $(TOP_EQ)
@@ -219,7 +222,7 @@ $(TOP_EQ)/equivalent: $(TOP_STAMPS)/eq
 	  > $(TOP_EQ)/reference.log 2>&1 || { tail -5 $(TOP_EQ)/reference.log; exit 1; }
 	$(call netlist_without_outputs,$(TOP_BUILD)/final.v,$(TOP_EQ)/in/net.v,scan_out)
 	cp -r $(TOP_BUILD)/synth/stages $(TOP_EQ)/in/stages
-	$(call equivalence_job,$(TOP_EQ)/job.yaml,$(TOP),$(TOP_SYNTH_LIBS),core_clk fabric_clk,scan_en=0 test_mode=0,in/stages)
+	$(call equivalence_job,$(TOP_EQ)/job.yaml,$(TOP),$(realpath $(TOP_SYNTH_LIBS)),core_clk fabric_clk,scan_en=0 test_mode=0,in/stages)
 	cd "$$(realpath $(TOP_EQ))" && $(call equivalence_check,job.yaml) > check.log 2>&1 \
 	  || { tail -3 check.log; exit 1; }
 	@tail -1 $(TOP_EQ)/check.log
