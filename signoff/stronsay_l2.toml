@@ -69,3 +69,54 @@ name = "credit_not_reset"
 build = "sed -i '/credit_q <= CREDIT_BITS.(HUB_QUEUE_DEPTH);/d' rtl/l2_port_req.sv"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+# clock-domain crossings and resets, as the specification's section on clocks, resets and test states them
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1_q"]
+modes = ["func"]
+reason = "the core reset's two-flop synchronizer; the release reaches the core logic only through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.u_sync.stage1_q"]
+modes = ["func"]
+reason = "the fabric reset's two-flop synchronizer; the release reaches the register block's fabric side only through it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the interface asks that an asserted core reset force req_ready and rsp_valid low at once, so the raw reset gates them in the port strips and so reaches the logic behind those handshakes. Every register that it reaches is held by the synchronized core reset from two core cycles after the raw reset asserts until two cycles after it is released, and the minimum reset is eight cycles, so a value that a raw edge disturbs is reset before it is used; the bench's resets run asserts it in mid-traffic, checks both outputs 10 ps later and checks the design after the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.request", "u_regs.u_core.ack", "u_regs.u_core.core_active"]
+reason = "the register block's four-phase handshake: the AHB side's request into the core clock, the core side's acknowledge and its out-of-reset flag into the fabric clock, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.command_index", "u_regs.u_ahb.command_write", "u_regs.u_ahb.command_wdata"]
+reason = "the command is written before the request rises and held until the acknowledge has fallen; the core side acts once on the rise of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.rdata"]
+to = ["u_regs.u_ahb.ahb_hrdata"]
+reason = "read data is held from before the acknowledge rises until the request falls; the AHB side captures it on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+reason = "scan data moves only in shift mode; in the functional mode scan_en = 0 selects the functional input at every scan flop of the partitions"
+
+# AHB inputs that the register block has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]",
+  "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]",
+  "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]"]
+reason = "writes use only CTRL's bits 0 and 1 and BASE's bits 31 to 17, the rest of each register reads as zero, and the slave treats SEQ transfers as NONSEQ, so htrans[0] is not needed"
