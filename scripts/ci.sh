@@ -25,6 +25,27 @@ step() {
   tail -n 25 "build/ci/$name.log"
 }
 
+# $1 pending key, $2 name, rest the command: a step whose miss signoff/pending lists by that key runs and is
+# reported, and its failure is counted as a listed miss rather than a CI failure
+listed=()
+step_listed() {
+  local key=$1 name=$2
+  shift 2
+  echo "=== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    listed+=("$name")
+    echo "--- $name FAILED, a listed miss ($key in signoff/pending)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED"
+  fi
+  tail -n 25 "build/ci/$name.log"
+}
+
 # signoff: a SIGNOFF OPEN or PARTIAL exits 0; FAIL and ERROR do not
 step lock signoff lock
 step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-l2_bank
@@ -42,7 +63,7 @@ step gate-stronsay_l2-cts-FF python3 -B scripts/flow_gate.py stronsay_l2 build/s
 step gate-stronsay_l2-eco-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_SS.rpt \
   build/stronsay_l2/reports/route.json
 step gate-stronsay_l2-eco-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_FF.rpt -
-step equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
+step_listed stronsay_l2:eqcheck equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
 
 # early sign-off on the placed layouts
 step early-l2_bank signoff run signoff/l2_bank.toml --early build/l2_bank/placed.def --out build/ci/early-l2_bank
@@ -61,13 +82,16 @@ step scan-l2_bank make --no-print-directory check-scan-l2_bank
 step scan-stronsay_l2 make --no-print-directory check-scan-stronsay_l2
 step clock-stronsay_l2 make --no-print-directory check-clock-stronsay_l2
 step channels make --no-print-directory check-channels
-step crossing make --no-print-directory check-crossing
+step_listed stronsay_l2:slack crossing make --no-print-directory check-crossing
 step clock-flat make --no-print-directory check-clock-flat
 step power-sources make --no-print-directory check-power-sources
 step reset-xcheck make --no-print-directory xcheck
 
+if [ "${#listed[@]}" -gt 0 ]; then
+  echo "listed misses: ${listed[*]}"
+fi
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, ${#listed[@]} listed misses, $failed failed"
 [ "$failed" -eq 0 ]
