@@ -139,3 +139,23 @@ an estimate.
      - 106 gcell overflows
      - 0
      - 283.824 x 568.080 um, 116,609 cells
+   * - top-route-5
+     - ``stronsay_l2``
+     - this record's commit
+     - ECO with design rules and margins, GDS
+     - -0.4 (flow); +1.4 (sign-off, partial)
+     - -0.4 (flow)
+     - +5.1 (FF, flow); functional hold met in sign-off, shift hold -50.5
+     - 106 gcell overflows
+     - 0
+     - 283.824 x 568.080 um, 117,015 cells
+   * - top-signoff-1
+     - ``stronsay_l2``
+     - top-route-4 layout
+     - whole sign-off, stopped after gatesim
+     - -0.4 (sign-off)
+     - not read
+     - -1.9 (FF, sign-off)
+     - not read
+     - not reported
+     - IR drop 26.1% VDD, 21.4% VSS

@@ -1,0 +1,58 @@
+Top sign-off
+============
+
+Run top-signoff-1
+-----------------
+
+The first whole sign-off run of ``stronsay_l2`` (``signoff run signoff/stronsay_l2.toml -j 4``, patience 4) ran on the
+layout of top-route-4 with its first ECO (three rounds, hold margin 2 ps, only failing hold ends). It was stopped after
+3,832 s, once gatesim had passed, because the layout was being rebuilt under it; routing, drc, clocks, sdc, constrained,
+exceptions, levels, goals, faults and mutants did not report. Its printout is excerpted in
+``runs/stronsay_l2-signoff-1.txt``. Peak memory stayed under 25 GB at 116,609 cells.
+
+Passed: lock, size, placement, design, equiv, grid, rtl (9 of 60,017 compare points by 20,000 random cycles), coverage,
+lvs (metal and vias traced; no device extraction for asap7), bench, macros, parasitics, corners, power, gatesim.
+
+Failed, with the fix that followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Fix
+   * - structure
+     - 16 unread inputs: ``ahb_htrans[0]``, ``ahb_hwdata[2]`` to ``[16]``
+     - listed under ``[[allow]]`` with the register map as reason; passes in top-partial-2
+   * - crossings
+     - 5,448 crossings with no entry
+     - seven ``[[crossing]]`` entries: both resets' synchronizers, the raw core reset that gates ``req_ready`` and
+       ``rsp_valid``, the register block's handshake synchronizers and its held command and read data, and the scan
+       inputs into the partitions; passes in top-partial-2 (9 of 9)
+   * - electrical
+     - ``test_mode`` unbuffered to all eight partitions: 2.87 ns of slew (limit 0.32); 11 input ports with no buffer
+     - ECO step: a repeater at each bank row up the spine, and a buffer on each input port with none among its loads.
+       In top-partial-2 one pin is left at 0.369 ns, the first repeater's input
+   * - slack
+     - setup -0.4 ps at one end (SS), hold -1.9 ps at two ends (FF); shift-mode hold -226 ps at SS on paths from the
+       fabric clock to the core clock; ``scan_out[47]`` output hold -4.9 ps
+     - ECO margins of 3 ps setup and 5 ps hold; clock groups in the shift SDC, since no chain crosses between the
+       clocks; a shift-mode hold round in the ECO. In top-partial-2 functional setup is +1.4 ps at SS and functional
+       hold meets; 4 chains' first flops miss shift hold by up to 50.5 ps at SS, which the router's timer did not show
+   * - ir
+     - 26.1% on VDD and 21.4% on VSS (limit 2%), worst inside the partitions
+     - open: the top's grid reaches the partitions' M5 straps only through via stacks under its M8 straps every
+       21.6 um, and M8 and M9 are thin. A denser grid over the partitions is the next change
+
+Run top-partial-2
+-----------------
+
+``--only structure,crossings,slack,electrical`` on the layout of top-route-5, 776 s: structure
+7 of 7, crossings 9 of 9, electrical 7 of 13 (the slew above), slack 33 of 36 (shift hold above). Figures:
+setup_slack_ns 0.001431, hold_slack_ns -0.050472.
+
+top-route-5 is top-route-4 with the ECO described above: 117,015 cells, 16,196 hold buffers, 0 router violations in the
+ECO's detailed routing, setup -0.4 ps at SS and hold +5.1 ps at FF in the flow's timing. The project's checks on it:
+flat timing (``check-crossing``) meets at every partition pin and reads -0.4 ps at SS on the reset path from
+``core_rst_n`` to ``gen_port[0].u_req.event_addr[1]``, with hold +5.1 ps at FF; core_clk insertion 446.3 to 562.9 ps,
+skew 55.4 ps; flat 437.7 to 562.9 ps, skew 61.6 ps; SLVT 14.8%; scan shift through all 48 chains passes.
