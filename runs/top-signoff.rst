@@ -36,8 +36,8 @@ Failed, with the fix that followed:
    * - slack
      - setup -0.4 ps at one end (SS), hold -1.9 ps at two ends (FF); shift-mode hold -226 ps at SS on paths from the
        fabric clock to the core clock; ``scan_out[47]`` output hold -4.9 ps
-     - ECO margins of 3 ps setup and 5 ps hold; clock groups in the shift SDC, since no chain crosses between the
-       clocks; a shift-mode hold round in the ECO. In top-partial-2 functional setup is +1.4 ps at SS and functional
+     - ECO margins of 3 ps setup and 5 ps hold; in the shift SDC the functional crossing bound and no hold check
+       between the clocks, since no chain crosses them; a shift-mode hold round in the ECO. In top-partial-2 functional setup is +1.4 ps at SS and functional
        hold meets; 4 chains' first flops miss shift hold by up to 50.5 ps at SS, which the router's timer did not show
    * - ir
      - 26.1% on VDD and 21.4% on VSS (limit 2%), worst inside the partitions

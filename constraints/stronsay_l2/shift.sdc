@@ -6,12 +6,16 @@ create_clock -name core_clk -period 5000 [get_ports core_clk]
 create_clock -name fabric_clk -period 5000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# clock crossings
 # No scan chain crosses between the clocks: each chain holds the flops of one clock only, which the flow's
 # stitching and the project's scan check hold to. The only paths from one clock to the other are then the
 # functional ones through the register block's handshake, into data pins that scan_en = 1 deselects at every
-# flop, so they are not timed here. Timed with both clocks in step, their hold read up to 226 ps short at SS,
-# the difference between the two trees' insertion delays.
-set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks fabric_clk]
+# flop. They keep the functional mode's bound, which ignores clock latency, and need no hold check: timed with
+# both clocks in step, their hold read up to 226 ps short at SS, the difference between the two trees' delays.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
