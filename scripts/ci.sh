@@ -63,7 +63,7 @@ step gate-stronsay_l2-cts-FF python3 -B scripts/flow_gate.py stronsay_l2 build/s
 step gate-stronsay_l2-eco-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_SS.rpt \
   build/stronsay_l2/reports/route.json
 step gate-stronsay_l2-eco-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_FF.rpt -
-step_listed stronsay_l2:eqcheck equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
+step_listed top_eqcheck equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
 
 # early sign-off on the placed layouts
 step early-l2_bank signoff run signoff/l2_bank.toml --early build/l2_bank/placed.def --out build/ci/early-l2_bank
