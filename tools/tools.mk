@@ -50,9 +50,10 @@ equivalence_reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(4)) \
 netlist_without_outputs = perl -0pe 's/^(module\s+\w+\s*\()(.*?)(\);)/$$1 . join(",", \
   grep { !m{^\s*(?:$(subst $(space),|,$(strip $(3))))\s*$$} } split(m{,}, $$2)) . $$3/sme; \
   s/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)($(subst $(space),|,$(strip $(3))))\s*;/$$1wire$$2$$3;/mg' $(1) > $(2)
-# $(call equivalence_job,JOB,TOP,LIBS,CLOCKS,CONSTANTS,HINTS), CONSTANTS as PORT=VALUE
-# Registers are paired by name and compared from the first frame, and a register may hold its
-# partner's complement. The control rule is off: it takes the scan multiplexer ahead of every
+# $(call equivalence_job,JOB,TOP,LIBS,CLOCKS,CONSTANTS,HINTS,REGISTERS), CONSTANTS as PORT=VALUE,
+# REGISTERS paired or free. Both compare from the first frame. Paired registers go one to one by
+# name, and a register may hold its partner's complement; free registers may relate in any way
+# that the checker proves. The control rule is off: it takes the scan multiplexer ahead of every
 # flop, whose select is held, for a data pin that may pulse.
 equivalence_job = { \
   echo "input_paths:"; \
@@ -61,8 +62,7 @@ equivalence_job = { \
   echo "verilog_design1_top: '$(2)'"; \
   echo "verilog_design2_top: '$(2)'"; \
   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(3),'$(lib)')))]"; \
-  echo "registers: paired"; \
-  echo "polarity: either"; \
+  $(if $(filter free,$(7)),echo "mode: strict"; echo "registers: free";,echo "registers: paired"; echo "polarity: either";) \
   echo "controls: plain"; \
   echo "control_rule: off"; \
   echo "golden_x: free"; \
