@@ -209,7 +209,7 @@ $(BANK_EQ)/equivalent: $(BANK_STAMPS)/eq
 	  > $(BANK_EQ)/reference.log 2>&1 || { tail -5 $(BANK_EQ)/reference.log; exit 1; }
 	$(call netlist_without_outputs,$(BANK_BUILD)/final.v,$(BANK_EQ)/in/net.v,scan_out)
 	cp -r $(BANK_BUILD)/synth/stages $(BANK_EQ)/in/stages
-	$(call equivalence_job,$(BANK_EQ)/job.yaml,$(BANK),$(BANK_SYNTH_LIBS),core_clk,scan_en=0 test_mode=0,in/stages)
+	$(call equivalence_job,$(BANK_EQ)/job.yaml,$(BANK),$(BANK_SYNTH_LIBS),core_clk,scan_en=0 test_mode=0,in/stages,paired)
 	cd "$$(realpath $(BANK_EQ))" && $(call equivalence_check,job.yaml) > check.log 2>&1 \
 	  || { tail -3 check.log; exit 1; }
 	@tail -1 $(BANK_EQ)/check.log

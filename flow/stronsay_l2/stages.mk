@@ -214,6 +214,9 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds: $(TOP_BUILD)
 # equivalence of the final netlist with the RTL in functional mode, the partitions compared at their pins:
 # scan_en and test_mode held at 0, and the scan outputs off both sides. The checker is given the libraries by their
 # real paths, since it runs in its own folder and refuses a path through a symbolic link.
+# Registers are left free, not paired by name as in the partition's proof. Synthesis gave the front slot gates of
+# some response stations an enable that differs from the RTL's in register states whose effect never reaches a port
+# or a partition pin; a pairing by name fails at those gates and at every register that rests on them.
 TOP_EQ := $(TOP_BUILD)/eq
 $(TOP_EQ)/equivalent: $(TOP_STAMPS)/eq
 	rm -rf $(TOP_EQ)
@@ -222,7 +225,7 @@ $(TOP_EQ)/equivalent: $(TOP_STAMPS)/eq
 	  > $(TOP_EQ)/reference.log 2>&1 || { tail -5 $(TOP_EQ)/reference.log; exit 1; }
 	$(call netlist_without_outputs,$(TOP_BUILD)/final.v,$(TOP_EQ)/in/net.v,scan_out)
 	cp -r $(TOP_BUILD)/synth/stages $(TOP_EQ)/in/stages
-	$(call equivalence_job,$(TOP_EQ)/job.yaml,$(TOP),$(realpath $(TOP_SYNTH_LIBS)),core_clk fabric_clk,scan_en=0 test_mode=0,in/stages)
+	$(call equivalence_job,$(TOP_EQ)/job.yaml,$(TOP),$(realpath $(TOP_SYNTH_LIBS)),core_clk fabric_clk,scan_en=0 test_mode=0,in/stages,free)
 	cd "$$(realpath $(TOP_EQ))" && $(call equivalence_check,job.yaml) > check.log 2>&1 \
 	  || { tail -3 check.log; exit 1; }
 	@tail -1 $(TOP_EQ)/check.log
