@@ -74,12 +74,61 @@ Budgets
    * - ``ahb_*``
      - 1.5 ns on ``fabric_clk``
      - 1.5 ns
-   * - ``l2_bank`` request pins (inside the top)
-     - 458 ps outside, 350 ps inside
-     - 608 ps outside, 200 ps inside
+   * - ``l2_bank`` pins (inside the top)
+     - by group, below
+     - by group, below
 
-Each budget counts from the mean clock arrival at the registers. The partition budgets are to be revised once from flat
-timing across the hierarchy.
+Each budget counts from the mean clock arrival at the registers. The partition's budgets started at 458 ps outside and
+350 ps inside for every input, and 608 ps outside and 200 ps inside for every output. They were revised once from the
+flat timing of both routed levels (run top-route-6, `runs/budget-revision.rst`): each group of pins keeps the inside
+delay that its worst pin took in the flat design plus 15 ps, and the top gets the rest of the 808 ps. Where that would
+have given the partition more time than the first plan, the first plan's figure stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Outside (the top)
+     - Inside (the partition)
+   * - ``req_valid``
+     - 493 ps
+     - 315 ps
+   * - ``req_reject``
+     - 595 ps
+     - 213 ps
+   * - ``req_port``, ``req_be``
+     - 556 ps
+     - 252 ps
+   * - ``req_op``
+     - 515 ps
+     - 293 ps
+   * - ``req_word``
+     - 551 ps
+     - 257 ps
+   * - ``req_wdata``
+     - 549 ps
+     - 259 ps
+   * - ``drop_core``
+     - 586 ps
+     - 222 ps
+   * - ``rsp_credit``
+     - 611 ps
+     - 197 ps
+   * - ``core_rst_n``, test inputs
+     - 458 ps
+     - 350 ps
+   * - ``rsp_valid``, ``rsp_next_valid``, ``rsp_next_port``
+     - 667, 662, 665 ps
+     - 141, 146, 143 ps
+   * - ``rsp_op``, ``rsp_err``, ``rsp_data``
+     - 671, 662, 663 ps
+     - 137, 146, 145 ps
+   * - ``req_credit``
+     - 677 ps
+     - 131 ps
+   * - ``rsp_port`` (open at the top), ``scan_out``
+     - 608 ps
+     - 200 ps
 
 Power
 -----
