@@ -10,6 +10,11 @@ edge, from where the top's wire comes in. The obstruction counts as wide metal, 
 rule asks more than the layer's minimum: with one pitch the router found no access point on any
 pin. Around a supply pin it is cut back by the layer's spacing, so
 that the top's vias can land on the strap. Exit 2 when the input cannot be read.
+
+Each supply strap is written as abutting pieces of about one strap pitch (5.4 um). The partition
+draws its current all along its straps, through the rails of every row, and the top's IR analysis
+feeds a block's current in at the middle of each pin shape: with one shape a strap, all of the
+partition's 55.6 mW went in at its middle row, 11 um of thin M5 away from the nearest via stack.
 """
 
 import re
@@ -19,6 +24,7 @@ import sys
 PITCH = {"M1": 0.036, "M2": 0.039, "M3": 0.036, "M4": 0.048, "M5": 0.048}
 SPACING = {"M1": 0.018, "M2": 0.018, "M3": 0.018, "M4": 0.024, "M5": 0.024}
 EPSILON = 1e-6
+SUPPLY_PIECE = 5.4
 
 
 class CannotRun(Exception):
@@ -119,8 +125,35 @@ def overlaps(a, b):
     return a[0] < b[2] - EPSILON and b[0] < a[2] - EPSILON and a[1] < b[3] - EPSILON and b[1] < a[3] - EPSILON
 
 
+def split_supply(lines):
+    """The lines with each supply pin's rectangles cut into pieces of about SUPPLY_PIECE along their length."""
+    result, pin, use = [], None, None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin, use = words[1], None
+        elif pin and words[:1] == ["USE"]:
+            use = words[1].rstrip(";")
+        elif pin and words[:2] == ["END", pin]:
+            pin = None
+        if not (pin and use in ("POWER", "GROUND") and words[:1] == ["RECT"]):
+            result.append(line)
+            continue
+        x1, y1, x2, y2 = (float(value) for value in words[1:5])
+        upright = y2 - y1 >= x2 - x1
+        length = (y2 - y1) if upright else (x2 - x1)
+        count = max(1, round(length / SUPPLY_PIECE))
+        indent = line[:len(line) - len(line.lstrip())]
+        # one grid point of the LEF's 1 nm, so that the pieces abut exactly
+        ends = [round((y1 if upright else x1) + length * index / count, 3) for index in range(count + 1)]
+        for low, high in zip(ends, ends[1:]):
+            box = (x1, low, x2, high) if upright else (low, y1, high, y2)
+            result.append(indent + "RECT  " + " ".join(f"{value:.3f}" for value in box) + " ;")
+    return result
+
+
 def cut(source, target):
-    lines = read(source)
+    lines = split_supply(read(source))
     size, pins, span = parse(lines)
     free = windows(size, pins)
     blocked = obstructions(lines, span)
