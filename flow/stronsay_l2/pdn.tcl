@@ -17,10 +17,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.552 -pitch 5.4 -offset 2.7 -extend_to_boundary
 
 # bump straps
-# Each rail has a bump every 50 um on M9. M8 runs across at 21.6 um per pair, which leaves most of M6 to signals
-# where its via stacks come down.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 11.7 -extend_to_boundary
+# M9 is covered by 2 um straps of both rails in turn, 6.4 um apart, so that each bump (16 um, every 50 um per
+# rail) lands on two or three straps of its rail and the current spreads on M9 before it goes down. M8 runs
+# across at 21.6 um per pair, which leaves most of M6 to signals where its via stacks come down; 2 um is the
+# widest that the M8 rules allow. The old grid (1.6 um straps, one M9 strap per bump column) read 5% at the hub.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 8.8 -pitch 21.6 -offset 5.4 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0 -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
