@@ -82,7 +82,10 @@ set_output_delay {*}$fabric_clock -max 1500 [get_ports {scan_out[47]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[47]}]
 # In this mode the chains' ports carry nothing that is used, and their wires run from mid-south to every bank.
 # The false paths keep to the core clock; the register block's fabric chain keeps the crossing bound below.
-set_false_path -from [get_ports scan_in*] -to [get_clocks core_clk]
+# The scan inputs keep their hold check, which is the shift mode's (minimum 0 at the mean arrival): the layout
+# flow leaves scan_en free, so its hold repair then covers the first flop of each chain, which missed shift hold
+# by 50 ps at SS while the path was false in both checks.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
 set_false_path -from [get_clocks core_clk] -to [get_ports scan_out*]
 
 # clock crossings

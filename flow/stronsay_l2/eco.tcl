@@ -104,6 +104,11 @@ foreach iterm $test_iterms {
   set nearest [lindex [lsort -real -index 1 [lmap row [dict keys $rows] { list $row [expr {abs($row - $y)}] }]] 0 0]
   dict lappend rows $nearest "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+# A repeater midway between rows as well: one hop of a bank pitch (132 um) gave 0.375 ns at the north row.
+set row_ys [lsort -integer [dict keys $rows]]
+foreach lower [lrange $row_ys 0 end-1] upper [lrange $row_ys 1 end] {
+  dict set rows [expr {($lower + $upper) / 2}] {}
+}
 set next {}
 set repeaters 0
 foreach y [lsort -integer -decreasing [dict keys $rows]] {
@@ -113,6 +118,14 @@ foreach y [lsort -integer -decreasing [dict keys $rows]] {
   set next [get_full_name [get_pins [get_full_name $buffer]/A]]
   incr repeaters
 }
+# The port drives the last repeater through a repeater of its own beside the pin: over the 86 um from the south
+# edge to the first bank row, the port's driver alone gave 0.37 ns of slew.
+set port_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {[$port_box yMax] / double($dbu) + 2.0}]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $next] -location [list $port_x $port_y] \
+  -buffer_name test_mode_port -net_name test_mode_port
+incr repeaters
 utl::info FLW 953 "eco.tcl: test_mode, $repeaters repeaters"
 
 set port_buffers 0
@@ -151,16 +164,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [start_edit]
   repair_timing {*}$sides -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -hold_missed_only
   reroute_changed $before "round$round"
-}
-
-# Hold in shift mode, whose ports have budgets of their own: the end of the register block's fabric chain at
-# scan_out[47] missed its output hold by 4.9 ps at FF.
-read_sdc $::env(SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-if {[worst_slack -min] < $eco_hold_margin} {
-  set before [start_edit]
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-  reroute_changed $before shift
 }
 
 write_db $::env(RESULTS_DIR)/5_eco.odb

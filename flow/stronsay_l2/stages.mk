@@ -47,8 +47,7 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LI
 TOP_GRT_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
   $(addprefix $(TOP_FLOW)/,track_plan.tcl global_route_summary.tcl failing_paths.tcl)
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/grt.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,report_stage.tcl failing_paths.tcl)
-TOP_SHIFT_SDC := constraints/$(TOP)/shift.sdc
-TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,eco.tcl report_stage.tcl)
+TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,eco.tcl report_stage.tcl)
 TOP_BANK_GDS := build/l2_bank/final.gds
 TOP_FINAL_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_GDS) $(TOP_FLOW)/final_rc.tcl
 TOP_EQ_INPUTS = $(TOP_BUILD)/final.v $(TOP_RTL) $(TOP_SYNTH_LIBS) $(TOP_BUILD)/synth.v $(TOOLS_DIR)/tools.mk
@@ -190,7 +189,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
 	$(call top_stage_from,$(TOP_BUILD)/route,5_route)
 	rm -f $(TOP_RESULTS)/5_eco.odb
 	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,run,$(TOP_LATE_SETTINGS) \
-	  RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC))) \
+	  RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco) \
 	  > $(TOP_BUILD)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	@cat $(TOP_ORFS)/reports/asap7/$(TOP)/base/eco_slack.rpt
