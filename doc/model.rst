@@ -214,3 +214,116 @@ number.
    Both stay valid, and the core holds two usable reservations.
 #. REJECTED_LR_DROPS (messages). Core 0 sends LR Z and a rejected LR to bank 1, then
    SC Z. The drop from the rejected LR clears Z in bank 0 and SC Z fails spuriously.
+
+Equivalent mutants
+------------------
+
+Sign-off's mutant check at the top draws 30 mutants and the bench catches 24 of them,
+against a bar of 26. The six survivors change nothing that a run of the bench can see,
+and ``make mutant-proofs`` proves that for each of them with SymbiYosys. Each proof is
+a miter: the module as ``rtl/`` has it, beside a copy with the mutation, fed the same
+inputs, with an assert on every output that the parent reads. The copy is made at run
+time in ``build/formal/mutants/rtl/`` by ``formal/mutants/prove.py``, which renames the
+module and replaces one piece of text. If that text is not found exactly once, the run
+fails, so an edit of the RTL cannot quietly leave the mutation out.
+
+Every proof has a control, a nearby change that a test can see, and the control must
+fail. The target exits non-zero unless all six proofs pass and all six controls fail.
+An error, a time-out or an undecided result counts as wrong for either kind. The runs
+go to ``build/formal/mutants/``, with one line per run in ``summary.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 23 34 16
+
+   * - No.
+     - Place
+     - Mutation
+     - Why no test catches it
+     - Proof (control)
+   * - 8
+     - ``l2_resv_table``, word gate of core 4 (``u_bank3``, sub-bank 0)
+     - clock inverted at the pin ``CLK`` of the gate's ICG
+     - The word register loads at the falling edge instead of the next rising edge,
+       with the same word, since the issue inputs hold for the whole cycle. It is ahead
+       only in the second half of the LR's own cycle, and no SC of that core issues in
+       that cycle. The hit does differ in the first cycle of a reset, but the bank
+       issues nothing then.
+     - ``word_gate_clock`` (clock held low at the same pin)
+   * - 25
+     - ``l2_hub_queue``, control gate of queue 11
+     - ``rst_n`` stuck at 1 in ``!rst_n`` of the enable
+     - Same as 28.
+     - ``control_gate_reset_25`` (same mutant from any start)
+   * - 27
+     - ``l2_hub_queue``, ``next_index`` of queue 10
+     - bit 0 of ``append`` stuck at 0, for the outcome where the second-oldest entry
+       is taken
+     - That outcome needs a valid second entry, and the age list has no gaps, so
+       position 0 is valid and never appended to there.
+     - ``append_index`` (the same at the outcome where the oldest is taken)
+   * - 28
+     - ``l2_hub_queue``, control gate of queue 1
+     - ``!rst_n`` stuck at 0 in the enable
+     - The check's runs start every register at ones, so the oldest valid bit opens
+       the gate at the first reset edge. After that the gate stays shut in reset only
+       for an empty queue, whose valid bits, candidates and front flags already hold
+       their reset values. The bank and index fields keep old values, but they are
+       read only for valid entries.
+     - ``control_gate_reset_28`` (same mutant from any start)
+   * - 29
+     - ``l2_subbank``, result gate of ``u_bank0`` sub-bank 1
+     - ``rst_n`` stuck at 0 in ``~rst_n`` of the enable, so the gate is always open
+     - The result register is read only in the cycle after a pending write, or through
+       the previous-result register one cycle later, and in both cases the gate opened
+       anyway at that edge.
+     - ``result_gate`` (gate open only in reset)
+   * - 30
+     - ``l2_hub_queue``, ``request_next`` of queue 4
+     - ``next_bank[1][0] != 3`` stuck at 1
+     - When the oldest entry goes to bank 3 it requests bank 3 itself, and when it is
+       not valid the second is not valid either, so the term never decides.
+     - ``bank_compare`` (fence term of the oldest entry lost at the same place)
+
+Mutants 25 and 28 are equivalent only from the all-ones start that the check uses.
+From any other start a queue whose oldest valid bit powers up low keeps its candidates
+until the first write, which is what their controls show. A lost reset term of this
+kind would be a real fault on silicon; the bench cannot show it because the check
+chooses the start.
+
+Each miter drives the module as its parent does. Inputs reach it through flops of the
+clock, the clock gates are the kit's ICG model from ``sim/``, and every edge is its own
+step (``multiclock on``), so a latch or an inverted clock behaves as in simulation.
+Nothing is compared before the first reset edge.
+
+* The hub queue miter counts the port strip's credits, grants a bank only its
+  candidate, compares a front slot only in the cycle the request mux reads it and
+  the head bank only with a drop. It runs with a 4-bit payload in place of 88: the
+  queue moves payload bits without reading them, so every bit behaves alike.
+* The sub-bank miter cuts out the SRAMs and the reservation table. Both copies take
+  the same free read data and SC hit, and the SRAM pins are compared whenever an
+  SRAM is selected. ``result_gate`` runs ABC's register correspondence before PDR, to
+  merge the registers that are equal in both copies.
+* The reservation table miter compares the hit for an SC that the sub-bank issues or
+  blocks, sampled just before the rising edge, where the sub-bank's flops and gate
+  latches take it.
+
+The target runs the twelve runs four at a time and needs sby, Yosys with its
+SystemVerilog front end and yosys-abc; every engine is ABC's PDR. Measured with four
+jobs on a machine shared with a place-and-route run (times for the proof, then the
+control):
+
+===========================  ========  ========  ==========
+Run                          Proof     Control   Time
+===========================  ========  ========  ==========
+``word_gate_clock``          passes    fails     8 s, 2 s
+``control_gate_reset_25``    passes    fails     12 s, 1 s
+``append_index``             passes    fails     16 s, 2 s
+``control_gate_reset_28``    passes    fails     12 s, 1 s
+``result_gate``              passes    fails     74 s, 3 s
+``bank_compare``             passes    fails     15 s, 5 s
+===========================  ========  ========  ==========
+
+The whole target took 84 s in that run and 142 s in the next. ``result_gate`` sets
+the length and has taken from 74 to 130 s, so its time-out is 480 s against 240 s for
+the others.
