@@ -48,8 +48,8 @@ step_listed() {
 
 # signoff: a SIGNOFF OPEN or PARTIAL exits 0; FAIL and ERROR do not
 step lock signoff lock
-step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-l2_bank
-step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff-stronsay_l2
+step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff-l2_bank
+step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff-stronsay_l2
 
 # flow at full size: each level through detailed routing, its ECO and its final GDS, with the partition's views
 step flow-l2_bank make --no-print-directory place-l2_bank final-l2_bank views-l2_bank
@@ -63,7 +63,8 @@ step gate-stronsay_l2-cts-FF python3 -B scripts/flow_gate.py stronsay_l2 build/s
 step gate-stronsay_l2-eco-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_SS.rpt \
   build/stronsay_l2/reports/route.json
 step gate-stronsay_l2-eco-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_FF.rpt -
-step_listed top_eqcheck equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
+step equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
+step mutant-proofs make --no-print-directory mutant-proofs
 
 # early sign-off on the placed layouts
 step early-l2_bank signoff run signoff/l2_bank.toml --early build/l2_bank/placed.def --out build/ci/early-l2_bank
