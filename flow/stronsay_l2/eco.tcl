@@ -153,8 +153,10 @@ reroute_changed $before rules
 # and missed by 4.0 ps at 36 ends at FF, and repair with a margin of 5 ps, or of 2 ps, added about 8,500 hold
 # buffers for them. The margins cover the difference between this timer and sign-off's: with no setup margin and
 # 2 ps for hold, sign-off found one end 0.4 ps short of setup at SS and two 1.9 ps short of hold at FF.
+# With both corners loaded this timer also read the input ports' paths 5.4 ps better at SS than a session of
+# the slow corner alone, as sign-off times them (+2.7 against -2.7 ps), so setup takes 10 ps.
 set eco_rounds 3
-set eco_setup_margin 3
+set eco_setup_margin 10
 set eco_hold_margin 5
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set sides {}
