@@ -3,13 +3,15 @@
 
 Usage: bump_sources.py FINAL.def OUT.toml [--pitch 50] [--pad 16]
 
-The bump array has one bump of each rail every PITCH um in both directions. VDD bumps sit in
-columns from x = 36.7 um and VSS bumps from x = 11.7 um, each column every PITCH um; VDD bumps
-sit at PITCH/2 + k * PITCH from the die's south edge and VSS bumps half a pitch higher, so that
-the two rails form a checkerboard. A bump's pad is PAD um across and lands on every M9 strap of
-its rail that lies wholly under it; the current enters each such strap over the pad's length, so
-a bump gives five feed points on each strap, spread over the middle 80% of the pad. Exit 1 when
-a bump has no strap of its rail under it, 2 when the DEF can't be read.
+The bump array holds one bump of each rail for every PITCH x PITCH um, on a grid of half a pitch
+centred on the die. VDD bumps sit in every other grid row, PITCH um apart along the row, and each
+VDD row is shifted by half a pitch from the last; VSS bumps fill the rows between in the same
+way, half a pitch to the side. Each rail so reaches every grid column, the outer ones too, and
+no two bumps of different rails come nearer than 0.7 of a pitch. A bump's pad is PAD um across
+and lands on every M9 strap of its rail that lies wholly under it; the current enters each such
+strap over the pad's length, so a bump gives five feed points on each strap, spread over the
+middle 80% of the pad. Exit 1 when a bump has no strap of its rail under it, 2 when the DEF
+can't be read.
 """
 
 import argparse
@@ -17,7 +19,6 @@ import re
 import sys
 
 RAILS = ("VDD", "VSS")
-FIRST_COLUMN = {"VDD": 36.7, "VSS": 11.7}
 STRAP_WIDTH = 2.0
 
 
@@ -61,28 +62,28 @@ def main():
     ]
     offsets = [args.pad * 0.4 * step / 2 for step in (-2, -1, 0, 1, 2)]
     reach = (args.pad - STRAP_WIDTH) / 2
+    step = args.pitch / 2
+    columns = int((width - args.pad) // step) + 1
+    grid_rows = int((height - args.pad) // step) + 1
+    x0 = (width - (columns - 1) * step) / 2
+    y0 = (height - (grid_rows - 1) * step) / 2
     for index, rail in enumerate(RAILS):
-        columns = []
-        x = FIRST_COLUMN[rail]
-        while x + args.pad / 2 <= width:
-            columns.append(x)
-            x += args.pitch
-        rows = []
-        y = args.pitch / 2 + index * args.pitch / 2
-        while y + args.pad / 2 <= height:
-            rows.append(y)
-            y += args.pitch
         points = []
-        for column in columns:
-            under = [strap for strap in found.get(rail, []) if abs(strap - column) <= reach + 1e-6]
-            if not under:
-                print(f"bump_sources: no M9 strap of {rail} under the bumps at x = {column:g} um", file=sys.stderr)
-                return 1
-            points += [f'["M9", {strap:.3f}, {row + offset:.3f}]' for strap in under for row in rows for offset in offsets]
+        bumps = 0
+        for row in range(index, grid_rows, 2):
+            shift = (index + row // 2) % 2
+            for column in range(shift, columns, 2):
+                x, y = x0 + column * step, y0 + row * step
+                under = [strap for strap in found.get(rail, []) if abs(strap - x) <= reach + 1e-6]
+                if not under:
+                    print(f"bump_sources: no M9 strap of {rail} under the bump at ({x:.3f}, {y:.3f})", file=sys.stderr)
+                    return 1
+                points += [f'["M9", {strap:.3f}, {y + offset:.3f}]' for strap in under for offset in offsets]
+                bumps += 1
         lines.append(f"sources.{rail} = [")
         lines.extend(f"  {point}," for point in points)
         lines.append("]")
-        print(f"{rail}: {len(columns)} columns x {len(rows)} bumps, {len(points)} feed points")
+        print(f"{rail}: {bumps} bumps, {len(points)} feed points")
     with open(args.out, "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines) + "\n")
     return 0
