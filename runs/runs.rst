@@ -159,3 +159,53 @@ an estimate.
      - not read
      - not reported
      - IR drop 26.1% VDD, 21.4% VSS
+   * - bank-signoff-3
+     - ``l2_bank``
+     - 0fc6a3e
+     - whole sign-off, rebuilt on a new machine
+     - +32.1
+     - 0
+     - +6.8
+     - not read
+     - 0
+     - FAIL on faults only: the placed DEF that one fault's check reads had not been written
+   * - top-route-6
+     - ``stronsay_l2``
+     - d905fdf, ECO edits not kept
+     - ECO with a port repeater and a shift round, GDS
+     - +2.2 (flow); -1,048 (shift, sign-off partial)
+     - 0 (flow)
+     - +4.8 (FF, flow); shift hold +1.2 (sign-off partial)
+     - 106 gcell overflows
+     - 0
+     - IR 26.1% VDD in sign-off (power and ir only); slew 0.375 ns at the north test_mode repeater
+   * - bank-signoff-4
+     - ``l2_bank``
+     - cba4b2e
+     - whole sign-off with the revised budgets
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS, 28 checks; 9,702 cells
+   * - top-route-7
+     - ``stronsay_l2``
+     - 5fe824d
+     - new grid, revised budgets, ECO, GDS
+     - +2.7 (ECO, two corners); -2.7 (stage report, SS alone)
+     - -9.0 (stage report)
+     - +4.9 (FF)
+     - 48 gcell overflows
+     - 0
+     - 283.824 x 568.080 um, 122,907 cells; IR 2.15% VDD, 1.8% VSS in sign-off (power and ir only)
+   * - top-route-8
+     - ``stronsay_l2``
+     - 9a58200
+     - ECO with 10 ps of setup margin, GDS
+     - +5.7 (stage report); +8.4 (flat)
+     - 0
+     - +3.9 (FF, stage report); +2.4 (flat)
+     - 48 gcell overflows
+     - 0
+     - 283.824 x 568.080 um

@@ -4,15 +4,15 @@ l2_bank,bench_load_latency_cycles,8
 l2_bank,bench_requests_per_cycle,6.35
 l2_bank,bench_workload_end_ns,2990.1
 l2_bank,bench_workload_start_ns,491.1
-l2_bank,cell_area_um2,1618.48
+l2_bank,cell_area_um2,1610.81
 l2_bank,core_area_um2,3474.94
 l2_bank,die_area_um2,11253.4
 l2_bank,excepted_endpoints,0
 l2_bank,exceptions,4
-l2_bank,hold_slack_ns,0.006767
+l2_bank,hold_slack_ns,0.004418
 l2_bank,period_ns,0.833
-l2_bank,power_mw,55.5816
-l2_bank,setup_slack_ns,0.032141
-l2_bank,synth_cells,7846
+l2_bank,power_mw,55.6654
+l2_bank,setup_slack_ns,0.01845
+l2_bank,synth_cells,7959
 l2_bank,timed_endpoints,9964
-l2_bank,wire_length_um,89850.7
+l2_bank,wire_length_um,90348.5

@@ -94,3 +94,135 @@ Final layout (top-route-4, commit 6632e78)
   ``check-slvt-stronsay_l2`` 14.8%.
 - The flow's own IR analysis, with its default activity and every M9 strap as a source, read 5.12% on VDD and
   4.98% on VSS. Sign-off's, at the workload's activity from the bump positions, is in the sign-off record.
+
+Top-route-6: ECO with the test_mode port repeater and a shift round
+--------------------------------------------------------------------
+
+The layout of top-route-5, rebuilt byte for byte on a new machine, with two ECO changes: a repeater beside the
+``test_mode`` port, and the shift-mode hold round reading the shift SDC after the functional one's false paths from
+``scan_in`` were reset. A partial sign-off (``--only slack,electrical``) on it showed both were wrong in part:
+
+- The slew miss was not at the port's repeater but at the north repeater, 0.375 ns at SS, whose input one bank pitch
+  (132 um) of wire and the next repeater drive.
+- Shift hold at the chains' first flops met (+1.2 ps), but the shift round, timing the shift SDC on top of the
+  functional one in one session, padded the fabric chain by about a nanosecond: shift setup -1.048 ns from
+  ``scan_in[47]`` and -0.454 ns at ``scan_out[47]`` output.
+
+Sign-off's IR check on this layout (power and ir only) read 26.1% on VDD at ``u_bank3``. Its voltage file shows why:
+each partition's current enters at the middle of each of its M5 pin shapes, and with one shape per strap that is the
+partition's middle row, 11 um of 0.12 um M5 from the nearest via stack. Estimates with the router's own IR solver on
+this layout, the grid rebuilt, sign-off's instance powers, the kit's resistances and the bump points (runs ir-lab-A
+to E; VSS did not solve in these estimates, since the rebuilt grid left the die's bottom rail unconnected):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition pins
+     - M8
+     - M9
+     - VDD drop
+   * - sign-off, ir only
+     - one shape a strap
+     - 1.6 um every 21.6 um a pair
+     - one 1.6 um strap a bump column
+     - 183 mV (26.1%)
+   * - ir-lab-A
+     - 5.4 um pieces
+     - 1.6 um, 21.6 um
+     - one strap a bump column
+     - 13.8 mV
+   * - ir-lab-C
+     - one shape a strap
+     - 2 um, 10.8 um
+     - 2 um straps of both rails in turn, 6.4 um apart
+     - 50.7 mV
+   * - ir-lab-B
+     - 5.4 um pieces
+     - 2 um, 10.8 um
+     - interleaved, 6.4 um
+     - 2.5 mV
+   * - ir-lab-E
+     - 5.4 um pieces
+     - 1 um, 10.8 um
+     - interleaved, 6.4 um
+     - 3.9 mV
+   * - ir-lab-D (kept)
+     - 5.4 um pieces
+     - 2 um, 21.6 um
+     - interleaved, 6.4 um
+     - 5.5 mV
+
+We kept D: its M8 stacks stand where they stood, so the spine's M6 and M7 lose no more tracks.
+
+Top-route-7: new grid, revised budgets, rebuilt partition
+---------------------------------------------------------
+
+Changes: the partition rebuilt with its revised budgets (``runs/budget-revision.rst``) and its supply pins written as
+5.4 um pieces; the top's grid of ir-lab-D; in the ECO, a ``test_mode`` repeater at every bank row and midway between
+rows, and no shift round; in the functional SDC, the false path from ``scan_in`` for setup only, so that the main
+repair rounds pad the first flop of each chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-6
+     - top-route-7
+   * - Setup WNS at SS after the ECO (ECO's timer, two corners)
+     - +2.2 ps
+     - +2.7 ps
+   * - Setup WNS at SS (stage report, SS alone)
+     - not kept
+     - -2.7 ps (TNS -9.0 ps), at input ports into clock-gate enables
+   * - Hold WNS at FF after the ECO
+     - +4.8 ps (+5.1 ps after its shift round)
+     - +4.9 ps
+   * - Cells (hold buffers)
+     - not counted (top-route-5: 117,015 and 16,196)
+     - 122,907 (21,136)
+   * - Router violations
+     - 0
+     - 0
+   * - Flat setup / hold (check-crossing)
+     - +2.2 ps / +5.0 ps
+     - +2.2 ps / +2.4 ps
+   * - core_clk insertion, skew (check-clock)
+     - 446 to 563 ps, 55 ps
+     - 448.0 to 554.9 ps, 43.9 ps
+   * - SLVT share
+     - 14.8%
+     - 13.3%
+
+The top's equivalence proof passes on this netlist (free registers, 8 partitions compared at their pins). Scan shift
+passes through all 48 chains, and the floorplan, channel and clock checks pass.
+
+Sign-off's IR check on top-route-7 (power and ir only, run ir2) read 2.15% on VDD (15.0 mV at ``u_bank7``) and 1.8% on
+VSS (12.7 mV in the south port strip). VDD's bumps stood in five columns, the last 47 um from the east edge, and VSS's
+first row 50 um above the south edge; the port strips along both edges dropped 10 to 15 mV. The bump plan was changed
+so that each rail's rows are shifted by half a pitch and the array is centred, at the same density
+(``scripts/bump_sources.py``); the layout did not change.
+
+Top-route-8: 10 ps of setup margin in the ECO
+---------------------------------------------
+
+The stage report of top-route-7, which times the slow corner alone as sign-off does, read -2.7 ps at SS from input
+ports into clock-gate enables, where the ECO's own timer, with both corners loaded, had read +2.7 ps. The input
+delays count from the mean clock arrival, and in the two-corner session that reference came out 5.4 ps later. The
+ECO's setup margin went from 3 to 10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-7
+     - top-route-8
+   * - Setup WNS at SS (stage report)
+     - -2.7 ps
+     - +5.7 ps
+   * - Hold WNS at FF (stage report)
+     - not read
+     - +3.9 ps
+   * - Flat setup / hold (check-crossing)
+     - +2.2 / +2.4 ps
+     - +8.4 / +2.4 ps
