@@ -36,9 +36,18 @@ set_load 2 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # core clock ports
+# The last chain (scan_in[47] to scan_out[47]) holds the register block's fabric side, so its ports are timed on
+# fabric_clk, as in the functional mode: on the core clock's mean arrival the crossing bound counted 546 ps of the
+# core tree into them.
 set core_clock [at_mean_arrival core_clk]
-set core_inputs [get_ports -filter "direction == input" {req_* rsp_* core_rst_n scan_in*}]
-set core_outputs [get_ports -filter "direction == output" {req_* rsp_* scan_out*}]
+set core_inputs [get_ports -filter "direction == input" {req_* rsp_* core_rst_n}]
+set core_outputs [get_ports -filter "direction == output" {req_* rsp_*}]
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne {scan_in[47]}} { lappend core_inputs $port }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne {scan_out[47]}} { lappend core_outputs $port }
+}
 set_input_delay {*}$core_clock -max 1000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 1000 $core_outputs
@@ -46,8 +55,8 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # fabric clock ports
 set fabric_clock [at_mean_arrival fabric_clk]
-set fabric_inputs [get_ports -filter "direction == input" {ahb_* fabric_rst_n}]
-set fabric_outputs [get_ports -filter "direction == output" {ahb_*}]
+set fabric_inputs [get_ports -filter "direction == input" {ahb_* fabric_rst_n scan_in[47]}]
+set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out[47]}]
 set_input_delay {*}$fabric_clock -max 1000 $fabric_inputs
 set_input_delay {*}$fabric_clock -min 0 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 1000 $fabric_outputs
