@@ -56,3 +56,44 @@ ECO's detailed routing, setup -0.4 ps at SS and hold +5.1 ps at FF in the flow's
 flat timing (``check-crossing``) meets at every partition pin and reads -0.4 ps at SS on the reset path from
 ``core_rst_n`` to ``gen_port[0].u_req.event_addr[1]``, with hold +5.1 ps at FF; core_clk insertion 446.3 to 562.9 ps,
 skew 55.4 ps; flat 437.7 to 562.9 ps, skew 61.6 ps; SLVT 14.8%; scan shift through all 48 chains passes.
+
+Run top-signoff-2
+-----------------
+
+The second whole sign-off run of ``stronsay_l2`` (``signoff run signoff/stronsay_l2.toml -j 4 --record``), on the
+layout of top-route-8 at commit 1be4fb8, with the partition of bank-signoff-4. Its printout is excerpted in
+``runs/stronsay_l2-signoff-2.txt``.
+
+Every check up to ``routing`` passed but ``slack``: lock, size, structure, design, equiv, placement, crossings (9
+entries), coverage, bench, grid, rtl, lvs (metal and vias traced), parasitics, electrical, corners, power, macros, ir
+and gatesim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-1 (top-route-4)
+     - top-signoff-2 (top-route-8)
+   * - Functional setup at SS
+     - -0.4 ps
+     - +2.9 ps
+   * - Functional hold at FF
+     - -1.9 ps
+     - +4.2 ps
+   * - Slew misses
+     - 15 pins (test_mode, 2.87 ns)
+     - none
+   * - Static drop, VDD / VSS
+     - 26.1% / 21.4%
+     - 1.43% (10.0 mV at ``u_bank7``) / 1.68% (11.8 mV in the south port strip)
+   * - Power at the workload
+     - not kept
+     - 496 mW, 445 mW of it in the eight partitions
+
+The one miss is shift-mode setup on the register block's fabric chain: -1.045 ns at SS from ``scan_in[47]`` into
+``u_regs.u_ack_sync.stage1_q[0]`` and -0.522 ns from the chain's last flop to ``scan_out[47]``. The shift SDC timed
+every scan port on the core clock's mean arrival, so these two ports, whose chain is clocked by ``fabric_clk``, met the
+crossing bound of 833 ps with 546 ps of the core tree and the 1 ns port budget counted into it. The functional SDC
+already times them on ``fabric_clk``. With the shift SDC corrected the same way, a partial run on the same layout
+(``--only slack,constrained,exceptions,sdc``, run top-partial-4) passed slack 36 of 36, and an early run on the placed
+design with it passed sdc, constrained and exceptions.

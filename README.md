@@ -12,40 +12,52 @@ mirrored pairs around the spine.
 <img src="doc/images/l2_bank_final.png" width="150" alt="routed partition l2_bank">
 
 The design is **not signed off**. The partition `l2_bank` passes sign-off. The top level is routed to GDS with 0 router
-violations and meets functional timing in sign-off, but its static IR drop is far over its limit, a few shift-mode hold
-ends and one slew miss remain, and no whole sign-off run has finished at this level. The open items are in
-`signoff/pending`.
+violations and passes every sign-off check that has run on it but the mutant check, whose six survivors are proved
+equivalent mutants (`make mutant-proofs`), and the scan-shift timing of the register block's fabric chain, which the
+whole run timed on the wrong clock and which a corrected shift SDC meets. The open items are in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, partition | 833 ps | setup +32.1 ps SS, hold +6.8 ps FF, routed | bank-signoff-2, f1b4be1 |
-| Core clock at SS, top | 833 ps | setup +1.4 ps SS, functional hold met at FF, routed; shift hold -50.5 ps at 4 scan inputs | sign-off partial run, top-route-5 |
-| Flat timing across the hierarchy | every crossing within its budget | met at every partition pin; flat WNS -0.4 ps at SS on a reset path, hold +5.1 ps at FF | check-crossing, top-route-5 |
+| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-4, cba4b2e |
+| Core clock at SS, top | 833 ps | functional setup +2.9 ps SS, hold +4.2 ps FF, routed; shift mode met with the corrected shift SDC | top-signoff-2 and top-partial-4, top-route-8 |
+| Flat timing across the hierarchy | every crossing within its budget | met at every partition pin; flat WNS +8.4 ps at SS, hold +2.4 ps at FF | check-crossing, top-route-8 |
+| Partition budgets | revised once from flat timing | revised by group, `runs/budget-revision.rst` | top-route-6, 7a4f6d9 |
 | Uncontended load latency | at most 8 cycles | 8 at every port and bank | bench run latency, 859222d |
 | Same-address atomic spacing | 1 cycle | 1 | bench run hot_atomic, 859222d |
 | Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | bench run workload, 859222d |
-| SLVT share | at most 28% of cells | 3.0% partition, 14.8% top (both routed) | bank-signoff-1; top-route-5 |
-| Partition outline | aspect 1 to 1.5, 66% at the start | 86.832 x 129.6 um, aspect 1.49, 65.9% | bank-place-2, 0b0f3d5 |
-| Channels between partitions | at most 8 um | 2.16 um | top-route-5 |
-| Static IR drop | 1% partition, 2% top | 0.27% partition; top 26.1% VDD, 21.4% VSS from the bump array | bank-signoff-1; top-signoff-1 |
+| SLVT share | at most 28% of cells | 2.2% partition, 13.3% top (both routed) | bank-signoff-4; top-route-8 |
+| Partition outline | aspect 1 to 1.5, 66% at the start | 86.832 x 129.6 um, aspect 1.49, 65.9% | bank-place-2, 0b0f3d5; again in top-route-8 |
+| Channels between partitions | at most 8 um | 2.16 um | top-route-8 |
+| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.43% VDD, 1.68% VSS from the bump array | bank-signoff-4; top-signoff-2 |
 | Top's own logic | at most 72,000 cells | 66,896 synthesized | top-cts-2, a16f637 |
-| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` not signed off (first whole run stopped; see `runs/top-signoff.rst`) | bank-signoff-2, top-signoff-1 |
+| Coverage | 90% of lines and branches | met at both levels (sign-off's coverage check, in CI) | bank-signoff-4, top-signoff-2 |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` not signed off, see below | bank-signoff-4, top-signoff-2 |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
 flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
 
 ## What is run and what is not
 
-- The partition's whole sign-off run passes (bank-signoff-2). The top's first whole run (top-signoff-1) was stopped
-  after 64 minutes, when the layout was rebuilt under it; its checks up to gatesim are in `runs/top-signoff.rst`. A
-  partial run on the final top layout passed structure and crossings and failed slack and electrical, as
-  `signoff/pending` lists.
-- CI runs each step and fails on any miss that `signoff/pending` does not list. Two steps are listed misses: the
-  top's equivalence proof, which ends INCONCLUSIVE (sign-off's own rtl check of the same netlist passed), and the
-  flat timing check, which reads -0.4 ps on a reset path.
-- The partition budgets have not yet been revised from flat timing, and no RTL freeze has been declared.
+- The partition's whole sign-off run passes (bank-signoff-4). The top's whole run top-signoff-2 on the layout of
+  top-route-8 is recorded in `runs/top-signoff.rst`: every check passed but slack, where the shift SDC timed the
+  fabric chain's ports on the wrong clock, and the mutant check. A partial run with the corrected shift SDC on the same
+  layout passed slack 36 of 36 (top-partial-4). No whole run of the top has yet passed with it.
+- The mutant check at the top catches 24 of 30 (bar 26). The six survivors are equivalent mutants, proved so with a
+  failing control for each by `make mutant-proofs` (`doc/model.rst`); two of them only from the all-ones start that
+  the check uses. This stands as a `tool:` row in `signoff/pending`.
+- The IR figures count each partition's current where sign-off's analysis feeds it, at the middle of each of its
+  supply pin shapes, which the partition's abstract writes as 5.4 um pieces of each strap.
+- The top's equivalence proof leaves registers free rather than pairing them by name; it proves the netlist equal at
+  every output and partition pin but claims no one to one register map (`tools/README.rst`).
+- CI runs each step and fails on any miss that `signoff/pending` does not list; at the last dry run in a clean clone
+  every step passed, with no listed miss.
+
+## RTL freeze
+
+The RTL is frozen at commit a16f637, its last change. The runs since then changed constraints, layout scripts, the
+bench and the checks only. A later RTL change must name the report, review finding or failing test that calls for it.
 
 ## Building
 
@@ -61,6 +73,7 @@ tool runs each step.
 | `make signoff` | every level from a clean checkout to GDS, sign-off at each level, and the project's own checks (outside CI, about two hours) |
 | `make final-l2_bank` | the partition through routing to its final database and GDS |
 | `make model` | the Murphi models (not in CI; needs Debian's rumur) |
+| `make mutant-proofs` | the proofs that the top's surviving mutants are equivalent, each with a control that must fail |
 | `make checks` | the project's own checks on what the flow left |
 
 `build/` holds every result and is never committed. Each stage keeps its database and is redone only when the
