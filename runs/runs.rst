@@ -209,3 +209,23 @@ an estimate.
      - 48 gcell overflows
      - 0
      - 283.824 x 568.080 um
+   * - top-signoff-2
+     - ``stronsay_l2``
+     - 1be4fb8, top-route-8 layout
+     - whole sign-off, stopped in drc at the session's end
+     - +2.9 (functional); -1,045 (shift, fabric chain ports)
+     - not read
+     - +4.2 (FF)
+     - not read
+     - 0 (sign-off routing check)
+     - IR 1.43% VDD, 1.68% VSS; electrical, clocks, sdc, constrained, exceptions pass
+   * - top-partial-4
+     - ``stronsay_l2``
+     - 86d4700 shift SDC, top-route-8 layout
+     - slack with the corrected shift SDC
+     - +2.9 (functional); shift met
+     - 0
+     - +4.2 (FF)
+     - not read
+     - not read
+     - slack 36 of 36

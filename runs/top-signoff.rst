@@ -64,7 +64,9 @@ The second whole sign-off run of ``stronsay_l2`` (``signoff run signoff/stronsay
 layout of top-route-8 at commit 1be4fb8, with the partition of bank-signoff-4. Its printout is excerpted in
 ``runs/stronsay_l2-signoff-2.txt``.
 
-Every check up to ``routing`` passed but ``slack``: lock, size, structure, design, equiv, placement, crossings (9
+The run was stopped at the session's end after about 8,000 s, in drc (198 of 331 windows done); drc, levels, goals,
+faults, mutants and record did not report. Every check that reported passed but ``slack``: exceptions, constrained,
+clocks and sdc (with the old shift SDC) as well as lock, size, structure, design, equiv, placement, crossings (9
 entries), coverage, bench, grid, rtl, lvs (metal and vias traced), parasitics, electrical, corners, power, macros, ir
 and gatesim.
 
@@ -97,3 +99,7 @@ crossing bound of 833 ps with 546 ps of the core tree and the 1 ns port budget c
 already times them on ``fabric_clk``. With the shift SDC corrected the same way, a partial run on the same layout
 (``--only slack,constrained,exceptions,sdc``, run top-partial-4) passed slack 36 of 36, and an early run on the placed
 design with it passed sdc, constrained and exceptions.
+
+The drc windows done so far hold markers of many classes (``V5.M6.AUX.2``, ``V4.M5.AUX.2``, ``M4.S.5`` and others, and
+``V7.M8.AUX.2`` at the top's M8 straps), which sign-off judges against a stock block's classes only at the end of the
+check; that verdict was not reached.

@@ -41,8 +41,9 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
 ## What is run and what is not
 
 - The partition's whole sign-off run passes (bank-signoff-4). The top's whole run top-signoff-2 on the layout of
-  top-route-8 is recorded in `runs/top-signoff.rst`: every check passed but slack, where the shift SDC timed the
-  fabric chain's ports on the wrong clock, and the mutant check. A partial run with the corrected shift SDC on the same
+  top-route-8 is recorded in `runs/top-signoff.rst`. It was stopped in drc, before drc, levels, goals, faults and
+  mutants reported; every check that reported passed but slack, where the shift SDC timed the fabric
+  chain's ports on the wrong clock. A partial run with the corrected shift SDC on the same
   layout passed slack 36 of 36 (top-partial-4). No whole run of the top has yet passed with it.
 - The mutant check at the top catches 24 of 30 (bar 26). The six survivors are equivalent mutants, proved so with a
   failing control for each by `make mutant-proofs` (`doc/model.rst`); two of them only from the all-ones start that
