@@ -60,9 +60,9 @@ step flow-stronsay_l2 make --no-print-directory place-stronsay_l2 cts-stronsay_l
 step gate-stronsay_l2-place python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/place_summary.rpt -
 step gate-stronsay_l2-cts-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/cts_func_SS.rpt -
 step gate-stronsay_l2-cts-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/cts_func_FF.rpt -
-step gate-stronsay_l2-eco-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_SS.rpt \
+step gate-stronsay_l2-touchup-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/touchup_func_SS.rpt \
   build/stronsay_l2/reports/route.json
-step gate-stronsay_l2-eco-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/eco_func_FF.rpt -
+step gate-stronsay_l2-touchup-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/touchup_func_FF.rpt -
 step equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
 step mutant-proofs make --no-print-directory mutant-proofs
 

@@ -12,68 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(RESULTS_DIR)/5_eco.spef
 set reports $::env(REPORTS_DIR)
 
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::spef
-  read_spef $::spef
-}
-
-proc report_slack {stage} {
-  set file [open $::reports/eco_slack.rpt a]
-  foreach corner {slow fast} {
-    puts $file [format "%-7s %-5s setup %7.1f ps (TNS %8.1f)  hold %7.1f ps (TNS %8.1f)" $stage $corner \
-      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-  }
-  close $file
-}
-
-# each signal net's pins, with their cells and places
-proc net_pins {block} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set found [$net getName] [lsort $pins]
-  }
-  return $found
-}
-
-# Lays the wires again of the nets whose pins changed, moved or sit on a resized cell since BEFORE, after the
-# edits that the caller made between global_route -start_incremental and this call.
-proc reroute_changed {before label} {
-  set block [ord::get_db_block]
-  detailed_placement
-  set touched 0
-  dict for {name pins} [net_pins $block] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::reports/5_eco_drc.rpt -verbose 0
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  utl::info FLW 951 "eco.tcl: $label, $touched nets routed again"
-  extract
-  report_slack $label
-}
-
-proc start_edit {} {
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set before [net_pins [ord::get_db_block]]
-  remove_fillers
-  global_route -start_incremental
-  return $before
-}
+source [file join [file dirname [info script]] eco_steps.tcl]
 
 close [open $reports/eco_slack.rpt w]
 extract
@@ -154,9 +93,11 @@ reroute_changed $before rules
 # buffers for them. The margins cover the difference between this timer and sign-off's: with no setup margin and
 # 2 ps for hold, sign-off found one end 0.4 ps short of setup at SS and two 1.9 ps short of hold at FF.
 # With both corners loaded this timer also read the input ports' paths 5.4 ps better at SS than a session of
-# the slow corner alone, as sign-off times them (+2.7 against -2.7 ps), so setup takes 10 ps.
+# the slow corner alone, as sign-off times them (+2.7 against -2.7 ps), so setup took 10 ps. In top-route-9 that
+# gap was 9.0 ps (+10.2 against +1.2 ps), and sign-off read top-route-8 2.8 ps worse than its stage report, so setup
+# takes 16 ps.
 set eco_rounds 3
-set eco_setup_margin 10
+set eco_setup_margin 16
 set eco_hold_margin 5
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set sides {}

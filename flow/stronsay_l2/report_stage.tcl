@@ -33,6 +33,8 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > ${stem}_hold.rpt
 source [file join [file dirname [info script]] failing_paths.tcl]
 write_failing_paths ${stem}_failing.tsv 200
+# hold ends within 3 ps, which the touch-up after the ECO pads (touchup.tcl)
+write_hold_paths ${stem}_hold_near.tsv 200 3.0
 set lines [list \
   "stage           $stage" \
   "mode            $mode" \

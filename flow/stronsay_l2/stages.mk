@@ -47,12 +47,16 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LI
 TOP_GRT_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_LIB) $(TOP_BANK_FAST_LIB) \
   $(addprefix $(TOP_FLOW)/,track_plan.tcl global_route_summary.tcl failing_paths.tcl)
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/grt.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,report_stage.tcl failing_paths.tcl)
-TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SETTINGS) $(addprefix $(TOP_FLOW)/,eco.tcl report_stage.tcl)
+TOP_ECO_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SETTINGS) \
+  $(addprefix $(TOP_FLOW)/,eco.tcl eco_steps.tcl report_stage.tcl failing_paths.tcl)
+TOP_TOUCHUP_LISTS = $(addprefix $(TOP_BUILD)/reports/eco_func_,SS_hold_near.tsv FF_hold_near.tsv)
+TOP_TOUCHUP_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_TOUCHUP_LISTS) $(TOP_SDC) $(TOP_SETTINGS) \
+  $(addprefix $(TOP_FLOW)/,touchup.tcl eco_steps.tcl report_stage.tcl failing_paths.tcl)
 TOP_BANK_GDS := build/l2_bank/final.gds
-TOP_FINAL_INPUTS = $(TOP_BUILD)/eco.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_GDS) $(TOP_FLOW)/final_rc.tcl
+TOP_FINAL_INPUTS = $(TOP_BUILD)/touchup.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_BANK_GDS) $(TOP_FLOW)/final_rc.tcl
 TOP_EQ_INPUTS = $(TOP_BUILD)/final.v $(TOP_RTL) $(TOP_SYNTH_LIBS) $(TOP_BUILD)/synth.v $(TOOLS_DIR)/tools.mk
 
-.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) final-$(TOP) \
+.PHONY: synth-$(TOP) floorplan-$(TOP) place-$(TOP) cts-$(TOP) grt-$(TOP) route-$(TOP) eco-$(TOP) touchup-$(TOP) final-$(TOP) \
   eq-$(TOP) picture-$(TOP) check-$(TOP) clean-$(TOP)
 
 PLACE_TARGETS += place-$(TOP)
@@ -64,6 +68,7 @@ cts-$(TOP): $(TOP_BUILD)/cts.odb
 grt-$(TOP): $(TOP_BUILD)/grt.odb
 route-$(TOP): $(TOP_BUILD)/route.odb
 eco-$(TOP): $(TOP_BUILD)/eco.odb
+touchup-$(TOP): $(TOP_BUILD)/touchup.odb
 final-$(TOP): $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
 eq-$(TOP): $(TOP_BUILD)/eq/equivalent
 picture-$(TOP): $(TOP_BUILD)/placed.png
@@ -86,7 +91,9 @@ $(TOP_STAMPS)/eco: FORCE $(TOP_BUILD)/route.odb
 	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
 $(TOP_STAMPS)/eq: FORCE $(TOP_BUILD)/final.odb
 	$(call content_stamp,$@,$(TOP_EQ_INPUTS),$(shell $(EQUIVALENCE_VERSION)) $(shell $(SYNTHESIS_VERSION)))
-$(TOP_STAMPS)/final: FORCE $(TOP_BUILD)/eco.odb $(TOP_BANK_GDS)
+$(TOP_STAMPS)/touchup: FORCE $(TOP_BUILD)/eco.odb
+	$(call content_stamp,$@,$(TOP_TOUCHUP_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
+$(TOP_STAMPS)/final: FORCE $(TOP_BUILD)/touchup.odb $(TOP_BANK_GDS)
 	$(call content_stamp,$@,$(TOP_FINAL_INPUTS),$(TOP_LATE_SETTINGS) $(shell $(PNR_VERSION)))
 
 # synthesis of the spine, port strips and register block around the eight partitions
@@ -197,9 +204,25 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
 	cp $(TOP_BUILD)/route.sdc $(TOP_BUILD)/eco.sdc
 	$(call top_stage_report,eco,extracted)
 
+# hold ends that the ECO's single-corner reports list within 3 ps, padded (flow/stronsay_l2/touchup.tcl)
+$(TOP_BUILD)/touchup.odb: $(TOP_STAMPS)/touchup
+	$(call top_stage_from,$(TOP_BUILD)/eco,5_route)
+	rm -f $(TOP_RESULTS)/5_touchup.odb
+	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,run,$(TOP_LATE_SETTINGS) \
+	  RUN_SCRIPT=$(abspath $(TOP_FLOW)/touchup.tcl) RUN_LOG_NAME_STEM=5_5_touchup \
+	  TOUCHUP_LISTS="$(abspath $(TOP_TOUCHUP_LISTS))") \
+	  > $(TOP_BUILD)/touchup.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/touchup.log; exit 1; }
+	@grep -h "FLW-09[67]" $(TOP_BUILD)/touchup.log
+	cp $(TOP_RESULTS)/5_touchup.odb $@
+	cp $(TOP_BUILD)/eco.sdc $(TOP_BUILD)/touchup.sdc
+	$(call top_stage_report,touchup,extracted)
+
+$(TOP_BUILD)/eco.sdc $(TOP_TOUCHUP_LISTS): $(TOP_BUILD)/eco.odb
+
 # final database, DEF, netlist and GDS with the partition's layout merged in
 $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
-	$(call top_stage_from,$(TOP_BUILD)/eco,5_route)
+	$(call top_stage_from,$(TOP_BUILD)/touchup,5_route)
 	rm -f $(TOP_RESULTS)/6_*
 	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,do-finish do-gds,$(TOP_LATE_SETTINGS) \
 	  ADDITIONAL_GDS=$(abspath $(TOP_BANK_GDS)))
