@@ -19,12 +19,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.552 -pitch 5.4 -offset
 # bump straps
 # M9 is covered by 2 um straps of both rails in turn, 6.4 um apart, so that each bump (16 um, every 50 um per
 # rail) lands on two or three straps of its rail and the current spreads on M9 before it goes down. M8 runs
-# across at 21.6 um per pair, which leaves most of M6 to signals where its via stacks come down. Each M8 strap
-# is three of 0.6 um, 0.1 um apart, over the 2 um of one: a stack's M6 pad is as tall as the M8 strap above it,
-# and the kit's rules allow M6 at most 0.64 um across (the drc deck's M6.W.2 found 1.99 um pads under the
-# 2 um straps). The old grid (1.6 um straps, one M9 strap per bump column) read 5% at the hub.
+# across at 10.8 um per pair. Each M8 strap is three of 0.6 um, 0.1 um apart, over 2 um: a stack's M6 pad is as
+# tall as the M8 strap above it, and the kit's rules allow M6 at most 0.64 um across (the drc deck's M6.W.2 found
+# 1.99 um pads under single 2 um straps). The split straps hold 3.4 times fewer cuts in each stack, and at the old
+# pitch of 21.6 um sign-off read 2.33% on VDD and 2.93% on VSS (top-signoff-3); at 10.8 um, 1.53% and 1.67%
+# (top-ir-10). The old grid (1.6 um straps, one M9 strap per bump column) read 5% at the hub.
 foreach piece {0 1 2} {
-  add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 10.2 -pitch 21.6 -offset [expr {5.4 + 0.7 * $piece}] \
+  add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 4.8 -pitch 10.8 -offset [expr {5.4 + 0.7 * $piece}] \
     -extend_to_boundary
 }
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0 -extend_to_boundary
