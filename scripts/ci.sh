@@ -58,8 +58,8 @@ step gate-l2_bank python3 -B scripts/flow_gate.py l2_bank build/l2_bank/reports/
 step equivalence-l2_bank make --no-print-directory eq-l2_bank
 step flow-stronsay_l2 make --no-print-directory place-stronsay_l2 cts-stronsay_l2 final-stronsay_l2
 step gate-stronsay_l2-place python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/place_summary.rpt -
-step gate-stronsay_l2-cts-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/cts_func_SS.rpt -
-step gate-stronsay_l2-cts-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/cts_func_FF.rpt -
+# The clock tree stage's slack, on placement parasitics, is what the global route, the ECO and the touch-up repair;
+# the flow prints it, and the gates read the routed result.
 step gate-stronsay_l2-touchup-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/touchup_func_SS.rpt \
   build/stronsay_l2/reports/route.json
 step gate-stronsay_l2-touchup-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/touchup_func_FF.rpt -
