@@ -229,3 +229,33 @@ an estimate.
      - not read
      - not read
      - slack 36 of 36
+   * - bank-signoff-5
+     - ``l2_bank``
+     - 6ec2bfb
+     - whole sign-off again, before the top's third whole run
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS, 28 checks; the same figures as bank-signoff-4
+   * - top-route-9a
+     - ``stronsay_l2``
+     - 0aadc15
+     - M8 straps split for the M6 width rule, ECO of top-route-8, GDS
+     - +1.2 (stage report)
+     - 0
+     - -1.7 (FF, stage report, 3 output ports)
+     - 30
+     - 0
+     - 283.824 x 568.080 um
+   * - top-route-9
+     - ``stronsay_l2``
+     - 0da0cdf
+     - ECO setup margin 16 ps, hold touch-up, GDS
+     - +8.7 (stage report); +14.7 (flat)
+     - 0
+     - +2.7 (FF, stage report); +5.1 (flat)
+     - 30
+     - 0
+     - 283.824 x 568.080 um

@@ -226,3 +226,103 @@ ECO's setup margin went from 3 to 10 ps:
    * - Flat setup / hold (check-crossing)
      - +2.2 / +2.4 ps
      - +8.4 / +2.4 ps
+
+Top-route-9 and 10: split M8 straps, hold touch-up after the ECO, M8 pairs every 10.8 um
+-----------------------------------------------------------------------------------------
+
+The drc windows that top-signoff-2 finished (224 of 331) carried one rule that stock blocks do not break and that
+lay away from the window edges: M6.W.2, M6 at most 0.64 um across, 496 markers. Each sat on the M6 pad of a via stack
+from M5 up to a 2 um M8 strap; a stack's pad is as tall as the strap above it (1.992 um). Each M8 strap is now three
+of 0.6 um, 0.1 um apart, over the same 2 um, which gives pads of 0.51 um (measured on the rebuilt grid, router
+session on the floorplan database). The deck run on a clip of the new GDS at the first window of top-signoff-2 shows
+no M6.W.2 and 10 V7.M8.AUX.2 markers (a stock class) against 36.
+
+The new grid changed the placement a little, and the clock tree came out later with the same settings. The ECO's
+two-corner timer and the single-corner stage reports then disagreed more than before at the ports: the reference
+register of the port budgets (the register nearest the mean arrival) is chosen over both corners in the ECO and
+for one corner in sign-off. Run top-route-9a kept the ECO of top-route-8 (setup margin 10 ps); top-route-9 raised
+the setup margin to 16 ps and added the hold touch-up stage (``flow/stronsay_l2/touchup.tcl``), which pads each
+hold end that the ECO's single-corner reports list within 3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-8
+     - top-route-9a
+     - top-route-9
+   * - Setup WNS at SS, ECO's timer (two corners)
+     - +10.0 ps
+     - +10.2 ps
+     - +14.7 ps
+   * - Setup WNS at SS, stage report (SS alone)
+     - +5.7 ps
+     - +1.2 ps
+     - +8.7 ps
+   * - Hold WNS at FF, ECO's timer (two corners)
+     - not kept
+     - +5.0 ps
+     - +5.1 ps
+   * - Hold WNS at FF, stage report (FF alone)
+     - +3.9 ps
+     - -1.7 ps (3 output ports)
+     - -2.0 ps after the ECO; +2.7 ps after the touch-up (33 ends, 33 buffers)
+   * - core_clk insertion at SS, skew (check-clock)
+     - 448.0 to 554.9 ps, 43.9 ps
+     - 551.9 to 676.9 ps, 51.9 ps
+     - 551.8 to 676.9 ps, 52.0 ps
+   * - Flat setup at SS / hold at FF (check-crossing)
+     - +8.4 / +2.4 ps
+     - not run
+     - +14.7 / +5.1 ps; 1,608 crossing pins within budget
+   * - Cells (hold buffers)
+     - 122,907 (21,136)
+     - 116,746 (16,239)
+     - 116,780 (16,273)
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Global-route overflow
+     - 48 gcell overflows
+     - 30
+     - 30
+
+Top-route-9a and top-route-9 share every stage up to the ECO; both runs of those stages gave the same figures. In
+top-route-9 the project's checks pass: SLVT 13.3%, channels 2.16 um, scan 48 chains of 128 bits, flat skew 66.4 ps
+(insertion 535.5 to 676.9 ps across the hierarchy). The tree's later insertion is not explained yet: the tree
+settings did not change, and the port budgets count from the mean arrival, so it moves no budget.
+
+Top-route-10 halves the M8 pitch (pairs every 10.8 um), since sign-off read 2.33% and 2.93% of static drop on
+top-route-9 (top-signoff-3). Its placement and tree came out differently again, nearer to top-route-8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-9
+     - top-route-10
+   * - core_clk mean arrival at SS (stage report after the tree)
+     - 636.1 ps
+     - 508.2 ps
+   * - Setup WNS at SS, after the global route (ECO's timer)
+     - -28.0 ps
+     - -60.8 ps
+   * - Setup WNS at SS, ECO's timer / stage report
+     - +14.7 / +8.7 ps
+     - +7.9 / +12.6 ps
+   * - Hold WNS at FF, ECO's timer / stage report
+     - +5.1 / +2.7 ps (after the touch-up)
+     - +4.0 / +4.0 ps (nothing within 3 ps, so no touch-up)
+   * - Router violations
+     - 0
+     - 0
+   * - Global-route overflow
+     - 30
+     - 27
+   * - Static drop VDD / VSS (sign-off)
+     - 2.33% / 2.93% (top-signoff-3)
+     - 1.53% / 1.67% (top-ir-10)
+
+Two builds of top-route-10 from the same files, one in a second work tree and one in the project, gave the same
+final DEF and netlist byte for byte.

@@ -103,3 +103,27 @@ design with it passed sdc, constrained and exceptions.
 The drc windows done so far hold markers of many classes (``V5.M6.AUX.2``, ``V4.M5.AUX.2``, ``M4.S.5`` and others, and
 ``V7.M8.AUX.2`` at the top's M8 straps), which sign-off judges against a stock block's classes only at the end of the
 check; that verdict was not reached.
+
+Run top-signoff-3
+-----------------
+
+The third whole run (``-j 8 --record``), on the layout of top-route-9 (M8 straps split in three, hold touch-up) at
+commit 0da0cdf, with the partition of bank-signoff-5. Its printout is excerpted in ``runs/stronsay_l2-signoff-3.txt``.
+
+It was stopped after drc, in the exceptions check, about 80 minutes in: it had failed ``ir``, and a power and IR run
+on the grid of top-route-10 (run top-ir-10, ``--only power,ir``) had passed, so the whole run went to that layout.
+levels, goals, faults, exceptions, constrained, clocks, sdc and record did not report.
+
+- drc passed, the first whole verdict of it at the top: 331 of the die's 1,653 windows, 240,193 markers in 11 rules
+  that stock blocks break too, none in any other. M6.W.2 no longer appears.
+- slack passed 36 of 36 with the corrected shift SDC.
+- ir failed: 2.33% on VDD (16.3 mV at ``u_bank7``) and 2.93% on VSS (20.5 mV at ``u_bank7``). The split straps hold
+  3.4 times fewer cuts in each M5-to-M8 stack (6,632 against 22,320 V5 cuts on VDD, counted on the floorplan
+  database), and the partitions' current reaches M8 only through those stacks.
+- mutants: 24 of 30 caught (bar 26) and one more drawn mutant proved equivalent by the check itself; the six
+  survivors are those of top-signoff-2, proved equivalent by ``make mutant-proofs``. The control-logic item passed.
+- Every other check that reported passed, as in top-signoff-2.
+
+Run top-ir-10 (``signoff run signoff/stronsay_l2.toml --only power,ir``), on top-route-10: M8 strap pairs every
+10.8 um in place of 21.6 um, everything else as top-route-9. VDD 1.53% (10.7 mV at ``u_bank7``), VSS 1.67%
+(11.7 mV at the south port strip), power 496 mW.
