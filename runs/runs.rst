@@ -259,3 +259,33 @@ an estimate.
      - 30
      - 0
      - 283.824 x 568.080 um
+   * - top-signoff-3
+     - ``stronsay_l2``
+     - 0da0cdf, top-route-9 layout
+     - whole sign-off, stopped after drc for the grid of top-route-10
+     - met (slack 36 of 36)
+     - 0
+     - met
+     - not read
+     - 0 (sign-off routing check)
+     - drc PASS; IR 2.33% VDD, 2.93% VSS (fail)
+   * - top-ir-10
+     - ``stronsay_l2``
+     - dd436fc layout, before it was committed
+     - power and ir only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - IR 1.53% VDD, 1.67% VSS
+   * - top-route-10
+     - ``stronsay_l2``
+     - dd436fc
+     - M8 pairs every 10.8 um, ECO, touch-up (nothing to pad), GDS
+     - +12.6 (stage report); +12.6 (flat)
+     - 0
+     - +4.0 (FF, stage report); +4.0 (flat)
+     - 27
+     - 0
+     - 283.824 x 568.080 um
