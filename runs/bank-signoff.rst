@@ -45,3 +45,8 @@ The SRAM timing rests on the macro's typical-only view, so the setup figure thro
 no GDS for the fakeram macro, so the merged GDS holds it as an empty cell and DRC and LVS see it by its LEF pins.
 Equivalence of the final netlist with the RTL was proved with the scan enable held at 0 and the scan outputs left out,
 with register polarity free and without the glitch rule, so glitches are not checked.
+
+Runs bank-signoff-5 (commit 6ec2bfb) and bank-signoff-6 (commit d3f9365, on a new machine with every result
+rebuilt from the committed files by ``make place-l2_bank final-l2_bank views-l2_bank``) ran the whole sign-off again
+(``-j 4 --record``) and printed SIGNOFF PASS with the figures of bank-signoff-4 (``runs/l2_bank-signoff-4.txt``):
+setup +18.5 ps at SS, hold +4.4 ps at FF, 28 checks passed. bank-signoff-6 took about 2,250 s, beside a build of the top.

@@ -271,7 +271,7 @@ an estimate.
      - drc PASS; IR 2.33% VDD, 2.93% VSS (fail)
    * - top-ir-10
      - ``stronsay_l2``
-     - dd436fc layout, before it was committed
+     - grid of dd436fc, built in a second work tree before the commit
      - power and ir only
      - not read
      - not read
@@ -289,3 +289,44 @@ an estimate.
      - 27
      - 0
      - 283.824 x 568.080 um
+   * - top-signoff-4
+     - ``stronsay_l2``
+     - 4e436b3, top-route-10 layout
+     - whole sign-off, cut off in the exceptions check when its machine was shut down; its log was lost with the
+       build folder, so it decided nothing
+     - not kept
+     - not kept
+     - not kept
+     - not read
+     - not kept
+     - not kept
+   * - bank-signoff-6
+     - ``l2_bank``
+     - d3f9365
+     - whole sign-off on a new machine, every result rebuilt from the committed files
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS, 28 checks; IR 0.24%
+   * - top-route-11
+     - ``stronsay_l2``
+     - d3f9365
+     - top-route-10 rebuilt on the new machine by ``make final-stronsay_l2``
+     - +12.6 (stage report); +12.6 (flat)
+     - 0
+     - +4.0 (FF, stage report); +4.0 (flat)
+     - 27
+     - 0
+     - 283.824 x 568.080 um, 116,913 cells
+   * - top-signoff-5
+     - ``stronsay_l2``
+     - d3f9365, top-route-11 layout
+     - whole sign-off in every mode (``-j 8 --record``), with the partition of bank-signoff-6
+     - +13.4
+     - 0
+     - +4.4
+     - not read
+     - 0 (sign-off routing check)
+     - SIGNOFF OPEN only for the mutants tool row: 29 checks passed; IR 1.53% VDD, 1.67% VSS; 496 mW

@@ -326,3 +326,7 @@ top-route-9 (top-signoff-3). Its placement and tree came out differently again, 
 
 Two builds of top-route-10 from the same files, one in a second work tree and one in the project, gave the same
 final DEF and netlist byte for byte.
+
+A third build, run top-route-11, on a new machine at commit d3f9365 with every result rebuilt from the committed
+files, gave the stage figures of top-route-10 again: setup +12.6 ps at SS, hold +4.0 ps at FF, 116,913 cells,
+global-route overflow 27 and 0 router violations.

@@ -127,3 +127,27 @@ levels, goals, faults, exceptions, constrained, clocks, sdc and record did not r
 Run top-ir-10 (``signoff run signoff/stronsay_l2.toml --only power,ir``), on top-route-10: M8 strap pairs every
 10.8 um in place of 21.6 um, everything else as top-route-9. VDD 1.53% (10.7 mV at ``u_bank7``), VSS 1.67%
 (11.7 mV at the south port strip), power 496 mW.
+
+Run top-signoff-4
+-----------------
+
+A whole run on the layout of top-route-10 at commit 4e436b3. It was cut off in the exceptions check when its machine
+was shut down, and its log went with the build folder, so it decided nothing.
+
+Run top-signoff-5
+-----------------
+
+The first whole run of the top that reached its verdict (``-j 8 --record``, about 11,530 s), on a new machine at
+commit d3f9365: every result was rebuilt from the committed files, the partition by bank-signoff-6 (SIGNOFF PASS)
+and the top by top-route-11, whose stage figures equal top-route-10's. Its printout is excerpted in
+``runs/stronsay_l2-signoff-5.txt``.
+
+- Verdict SIGNOFF OPEN: 29 checks passed; the only open item is the mutant check's ``tool:`` row.
+- slack 36 of 36 in both modes at every corner: setup +13.4 ps at SS, hold +4.4 ps at FF, 82,114 timed endpoints.
+- ir passed: 1.53% on VDD (10.7 mV) and 1.67% on VSS (11.7 mV) from the 720 and 655 bump points; power 496 mW.
+- drc passed on 331 of the die's 1,653 windows: 258,974 markers in the 11 rules that stock blocks break too, none in
+  any other.
+- exceptions, constrained, clocks and sdc passed; levels passed against the partition's report of bank-signoff-6.
+- mutants, tried again: 24 of 30 caught (bar 26) and one other proved equivalent by the check, the six survivors
+  (8, 25, 27, 28, 29, 30) as before. ``make mutant-proofs`` ran again on the same commit: 12 of 12 as expected (each
+  survivor proved equivalent, each control failed). The control-logic item passed.
