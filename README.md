@@ -11,40 +11,40 @@ mirrored pairs around the spine.
 <img src="doc/images/stronsay_l2_final.png" width="200" alt="routed top level: signal wiring on M2 to M7 over the eight partitions">
 <img src="doc/images/l2_bank_final.png" width="150" alt="routed partition l2_bank">
 
-The design is **not signed off**. The partition `l2_bank` passes sign-off. The top level is routed to GDS with 0 router
-violations and passes every sign-off check that has run on it but the mutant check, whose six survivors are proved
-equivalent mutants (`make mutant-proofs`), and the scan-shift timing of the register block's fabric chain, which the
-whole run timed on the wrong clock and which a corrected shift SDC meets. The open items are in `signoff/pending`.
+The design is **not signed off**. The partition `l2_bank` passes sign-off (bank-signoff-6). The top level's whole
+sign-off run (top-signoff-5) passed 29 checks and stands open on the mutant check alone, whose six survivors are
+proved equivalent mutants (`make mutant-proofs`); that item is a `tool:` row in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-4, cba4b2e |
-| Core clock at SS, top | 833 ps | functional setup +2.9 ps SS, hold +4.2 ps FF, routed; shift mode met with the corrected shift SDC | top-signoff-2 and top-partial-4, top-route-8 |
-| Flat timing across the hierarchy | every crossing within its budget | met at every partition pin; flat WNS +8.4 ps at SS, hold +2.4 ps at FF | check-crossing, top-route-8 |
+| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-6, d3f9365 |
+| Core clock at SS, top | 833 ps | setup +13.4 ps SS, hold +4.4 ps FF, routed, functional and shift modes | top-signoff-5, d3f9365 |
+| Flat timing across the hierarchy | every crossing within its budget | met at each of 1,608 partition pins; flat WNS +12.6 ps at SS, hold +4.0 ps at FF | check-crossing on top-route-11, d3f9365 |
 | Partition budgets | revised once from flat timing | revised by group, `runs/budget-revision.rst` | top-route-6, 7a4f6d9 |
-| Uncontended load latency | at most 8 cycles | 8 at every port and bank | bench run latency, 859222d |
-| Same-address atomic spacing | 1 cycle | 1 | bench run hot_atomic, 859222d |
-| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | bench run workload, 859222d |
-| SLVT share | at most 28% of cells | 2.2% partition, 13.3% top (both routed) | bank-signoff-4; top-route-8 |
-| Partition outline | aspect 1 to 1.5, 66% at the start | 86.832 x 129.6 um, aspect 1.49, 65.9% | bank-place-2, 0b0f3d5; again in top-route-8 |
-| Channels between partitions | at most 8 um | 2.16 um | top-route-8 |
-| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.43% VDD, 1.68% VSS from the bump array | bank-signoff-4; top-signoff-2 |
-| Top's own logic | at most 72,000 cells | 66,896 synthesized | top-cts-2, a16f637 |
-| Coverage | 90% of lines and branches | met at both levels (sign-off's coverage check, in CI) | bank-signoff-4, top-signoff-2 |
-| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` not signed off, see below | bank-signoff-4, top-signoff-2 |
+| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-5 bench, d3f9365 |
+| Same-address atomic spacing | 1 cycle | 1 | top-signoff-5 bench, d3f9365 |
+| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | top-signoff-5 bench, d3f9365 |
+| SLVT share | at most 28% of cells | 2.2% partition, 13.9% top (both routed) | make checks on top-route-11, d3f9365 |
+| Partition outline | aspect 1 to 1.5, 66% at the start | 86.832 x 129.6 um, aspect 1.49, 65.9% | make checks, d3f9365 |
+| Channels between partitions | at most 8 um | 2.16 um | make checks on top-route-11, d3f9365 |
+| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.67% VSS from the bump array | bank-signoff-6; top-signoff-5, d3f9365 |
+| Top's own logic | at most 72,000 cells | 66,858 synthesized | top-signoff-5, d3f9365 |
+| Coverage | 90% of lines and branches | met at both levels (sign-off's coverage check, in CI) | bank-signoff-6, top-signoff-5 |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` OPEN on the mutant check's tool row | bank-signoff-6, top-signoff-5 |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
 flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
 
 ## What is run and what is not
 
-- The partition's whole sign-off run passes (bank-signoff-4). The top's whole run top-signoff-2 on the layout of
-  top-route-8 is recorded in `runs/top-signoff.rst`. It was stopped in drc, before drc, levels, goals, faults and
-  mutants reported; every check that reported passed but slack, where the shift SDC timed the fabric
-  chain's ports on the wrong clock. A partial run with the corrected shift SDC on the same
-  layout passed slack 36 of 36 (top-partial-4). No whole run of the top has yet passed with it.
+- Both levels ran the whole sign-off on one commit, d3f9365, with every result rebuilt from the committed files:
+  `l2_bank` SIGNOFF PASS (bank-signoff-6), `stronsay_l2` SIGNOFF OPEN with 29 checks passed (top-signoff-5,
+  `runs/top-signoff.rst`). drc at the top reads 331 of the die's 1,653 windows, as the command draws them.
+- The top's flow ends with a hold touch-up stage after the ECO, which pads the paths within 3 ps of hold at one
+  corner loaded at a time; on the current layout nothing was within 3 ps, so it changed nothing. CI does not gate on
+  the clock tree stage's slack, which the ECO stages after it repair; it gates on the routed stages.
 - The mutant check at the top catches 24 of 30 (bar 26). The six survivors are equivalent mutants, proved so with a
   failing control for each by `make mutant-proofs` (`doc/model.rst`); two of them only from the all-ones start that
   the check uses. This stands as a `tool:` row in `signoff/pending`.
@@ -52,8 +52,11 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
   supply pin shapes, which the partition's abstract writes as 5.4 um pieces of each strap.
 - The top's equivalence proof leaves registers free rather than pairing them by name; it proves the netlist equal at
   every output and partition pin but claims no one to one register map (`tools/README.rst`).
-- CI runs each step and fails on any miss that `signoff/pending` does not list; at the last dry run in a clean clone
-  every step passed, with no listed miss.
+- CI runs each step and fails on any miss that `signoff/pending` does not list. The last dry run in a clean clone, at
+  commit 4e436b3, passed every step with no listed miss; the commits after it change run records, documents and the
+  text of `signoff/pending` only, and were not run through CI again before they went in.
+- The rtl check compares with `scan_en` and `test_mode` at 0 and leaves the 48 scan outputs out; 9 of its 60,017
+  compare points (counters of the register block) rest on 20,000 random cycles rather than a proof.
 
 ## RTL freeze
 
