@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 33,000 cells; this is the ceiling
-cells = 66000
+# first estimate 33,000 cells; the first synthesis gave 7,854 at SUBBANKS = 2, the top of its
+# range, so the planned size is corrected to that count and the ceiling is twice it
+cells = 16000
 
 [[timing.clock]]
 name = "core_clk"
@@ -27,3 +28,8 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0 }
+
+# the partition outline at 66% starting utilization: 86.832 x 129.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 11254

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 36,000 cells of the top's own logic; this is the ceiling
+# first estimate 36,000 cells of the top's own logic; synthesis gives about 67,000 after the hub's
+# front-slot restructuring, and the ceiling stays at twice the first estimate
 cells = 72000
 
 [[timing.clock]]
