@@ -147,10 +147,15 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
 	  || { grep -v "^ *Time:" $(CHECKS_BUILD)/$*/scan/sim.log | tail -12; exit 1; }
 	@grep "SCAN PASS" $(CHECKS_BUILD)/$*/scan/sim.log
 
-# four-state reset simulation of the RTL
+# four-state reset simulation of the RTL: a functional power-up with resets in traffic, then a power-up with
+# the reset straight from the pins, in which every gated clock must be known
 XCHECK_SEED ?= 1
 xcheck:
 	@mkdir -p $(CHECKS_BUILD)
 	$(call simulate,tests/reset/l2_reset_xcheck.f,l2_reset_xcheck_tb,$(XCHECK_SEED)) > $(CHECKS_BUILD)/xcheck.log 2>&1 \
 	  || { grep -v "^ *Time:" $(CHECKS_BUILD)/xcheck.log | tail -12; exit 1; }
 	@grep "XCHECK PASS" $(CHECKS_BUILD)/xcheck.log
+	$(call simulate,tests/reset/l2_reset_xcheck.f,l2_reset_xcheck_tb,$(XCHECK_SEED)) +test_mode_power_up \
+	  > $(CHECKS_BUILD)/xcheck_test_mode.log 2>&1 \
+	  || { grep -v "^ *Time:" $(CHECKS_BUILD)/xcheck_test_mode.log | tail -12; exit 1; }
+	@grep "XCHECK PASS" $(CHECKS_BUILD)/xcheck_test_mode.log

@@ -1,6 +1,6 @@
 include = ["signoff/stronsay_l2.limits.toml", "signoff/stronsay_l2.power.toml"]
 design = "design.json"
-patience = 4
+patience = 16
 
 [files]
 synth = "build/stronsay_l2/synth.v"
@@ -67,6 +67,19 @@ load_ff = 2
 [[fault]]
 name = "credit_not_reset"
 build = "sed -i '/credit_q <= CREDIT_BITS.(HUB_QUEUE_DEPTH);/d' rtl/l2_port_req.sv"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+# the hub queue's control gate without its reset term, in the two forms the mutant check draws (25 and 28)
+[[fault]]
+name = "control_gate_reset_inverted"
+build = '''sed -i "s/(write_valid | order_valid_q.0. | !rst_n)/(write_valid | order_valid_q[0] | !1'b1)/" rtl/l2_hub_queue.sv'''
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "control_gate_reset_stuck"
+build = '''sed -i "s/(write_valid | order_valid_q.0. | !rst_n)/(write_valid | order_valid_q[0] | 1'b0)/" rtl/l2_hub_queue.sv'''
 command = "make xcheck"
 says = "XCHECK FAIL"
 

@@ -46,6 +46,7 @@ module l2_reset_xcheck_tb;
 
   int errors = 0;
   bit watching = 1'b0;
+  bit gates_watched = 1'b0;
   bit traffic = 1'b0;
   int traffic_cycle = 0;
 
@@ -208,6 +209,34 @@ module l2_reset_xcheck_tb;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
 
+    // With +test_mode_power_up the reset comes straight from the pins, as in test mode, so it is known from the
+    // first edge. Every gate whose registers are reset has the reset in its enable, so its clock must be known
+    // from then on. Gates are watched in this run only, since the synchronizers leave the reset unknown for the
+    // first edges of a functional power-up.
+    if ($test$plusargs("test_mode_power_up")) begin
+      test_mode = 1'b1;
+      gates_watched = 1'b1;
+      fork
+        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        repeat (FABRIC_RESET_CYCLES) @(posedge fabric_clk);
+      join
+      #0.1;
+      check_quiet("test-mode power-up reset");
+      check_bus_released("test-mode power-up reset");
+      @(negedge fabric_clk);
+      core_rst_n = 1'b1;
+      fabric_rst_n = 1'b1;
+      repeat (8) @(posedge core_clk);
+      #0.1;
+      check_known("after test-mode power-up reset");
+      check_ahb_known("after test-mode power-up reset");
+      if (errors == 0)
+        $display("XCHECK PASS");
+      else
+        $display("XCHECK FAIL %0d", errors);
+      $finish;
+    end
+
     // power-up: both resets from time 0, each released after its own minimum
     fork
       begin
@@ -282,3 +311,39 @@ module l2_reset_xcheck_tb;
   end
 
 endmodule
+
+// An unknown gated clock still clocks its registers in simulation, since 0 to X counts as an edge, but on silicon it
+// may not pulse, and the registers behind it then miss their reset. The partitions register their reset once more,
+// so their gates are watched from the second edge. The register block's read data gate has no reset term and its
+// registers need none.
+module l2_gated_clock_watch (
+  input logic clk,
+  input logic gated_clk
+);
+
+  int edges = 0;
+  string path = $sformatf("%m");
+
+  function automatic bit path_has(input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    #0.05;
+    edges++;
+    if (l2_reset_xcheck_tb.gates_watched && !path_has("u_regs.u_core.u_rdata_gate")
+        && edges > (path_has(".u_bank") ? 1 : 0) && $isunknown(gated_clk)) begin
+      $error("%m: gated clock unknown at edge %0d while the reset is known", edges);
+      l2_reset_xcheck_tb.errors++;
+    end
+  end
+
+endmodule
+
+bind l2_clock_gate l2_gated_clock_watch u_gated_clock_watch (
+  .clk      (clk),
+  .gated_clk(gated_clk)
+);
