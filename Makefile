@@ -12,6 +12,7 @@ all:
 include tools/tools.mk
 include $(sort $(wildcard flow/*/stages.mk))
 include checks/checks.mk
+include checks/closure.mk
 include checks/pin_order.mk
 include formal/mutants/mutants.mk
 

@@ -1,0 +1,184 @@
+Top hold buffers
+================
+
+The routed top of top-route-11 (``build/stronsay_l2/final.odb``, commit 2eb3553's build, the layout of d3f9365)
+holds 16,984 hold buffers among its 116,913 cells. The hold repair names its buffers ``holdN`` (the touch-up's would
+be ``hold_touchup``), and the count agrees with the logs: 16,509 at the clock tree stage, 455, 19 and 1 in the ECO's
+three rounds and none in the touch-up. The stage report's own count after the ECO is also 16,984. Every figure below
+comes from ``make report-hold-buffers`` on that database (``checks/hold_buffers.tcl``, one corner a session, and
+``checks/hold_buffers.py``). The timing uses the flow's own view, with ``scan_en`` free and propagated clocks on
+extracted wires, which is how the repair saw the paths.
+
+Buffers by class
+----------------
+
+Each chain of hold buffers is followed down to the pins it drives, and each such end is classed by its worst hold
+path. A chain that fans out to several ends shares its buffers evenly among them, so the shares add up to the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, ends / buffers
+     - top-route-11
+   * - (a) scan input fed by its chain neighbour, top flop to top flop
+     - 5,427 / 6,582
+   * - (b) scan path through a partition's ``scan_in`` or ``scan_out``
+     - 0 / 0
+   * - (c) functional path inside the top
+     - 923 / 770
+   * - (d) functional path from or to a partition pin
+     - 74 / 64
+   * - (e) top-level port: ``req_wdata`` 6,278, ``req_addr`` 2,076, ``req_op`` 544, ``req_be`` 469, others 201
+     - 2,126 / 9,568
+   * - (f) other
+     - 0 / 0
+   * - all
+     - 8,550 / 16,984
+
+Class (e) takes 56% of the buffers, and the scan neighbours 39%. The partitions' scan pins need none, since
+``scan_in`` reaches them straight from the ports and ``scan_out`` is false in the functional mode.
+
+Skew and slack
+--------------
+
+Skew here is the capture register's late clock arrival less the launch register's early one, as the hold check
+takes them before common path pessimism is removed. "Without" is the hold slack less the delay of the path's hold
+buffers, an estimate of the slack had they never been placed. Figures are the 10th percentile, the median and the
+90th percentile, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Skew FF
+     - Skew SS
+     - Slack FF now
+     - Without, FF
+     - Without, SS
+   * - (a)
+     - 35.5 / 39.7 / 44.9
+     - 58.9 / 65.3 / 73.3
+     - 12.5 / 17.3 / 24.5
+     - -6.9 / 3.7 / 7.6
+     - 1.7 / 18.1 / 25.8
+   * - (c)
+     - 37.0 / 43.5 / 47.7
+     - 55.8 / 66.2 / 93.4
+     - 15.4 / 20.7 / 29.9
+     - -3.9 / 3.6 / 9.8
+     - 11.7 / 22.6 / 39.1
+   * - (d)
+     - 148.6 / 149.6 / 157.0
+     - 256.6 / 257.8 / 266.5
+     - 12.8 / 15.9 / 17.7
+     - -2.6 / 1.0 / 2.9
+     - 7.0 / 10.6 / 17.1
+   * - (e)
+     - 43.7 / 46.8 / 48.2 (output ports, to the reference register)
+     - 86.3 / 90.3 / 93.4
+     - 30.2 / 40.2 / 47.6
+     - -31.0 / -22.5 / 4.4
+     - -21.8 / -5.6 / 39.3
+
+The skew of class (d) counts to the partition's clock pin, so it holds the partition's own insertion delay; its
+timing view takes that back in its hold arcs. FF sets the padding everywhere.
+
+The repair ran at the clock tree stage on estimated wires, with a margin of 5 ps, and the ECO only adds buffers. On
+the routed layout, 3,780 of the padded scan ends (3,980 buffers) would meet hold at both corners without their
+buffers, and 1,940 of them (2,006 buffers) by 5 ps or more. For the ports the figures are 312 ends (603 buffers)
+and 192 (330). These are estimates, since removing a buffer also changes the wire it splits.
+
+Scan neighbours
+---------------
+
+The top has 19,269 flops whose scan input comes from another top flop. Chain neighbours sit close together (median
+1.4 um apart, 90% within 6 um), yet most of them hang from different clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour pairs: pairs / padded / buffers
+     - top-route-11
+   * - same leaf buffer
+     - 4,333 / 0 / 0
+   * - same clock gate, other leaf
+     - 993 / 34 / 42
+   * - other clock gate
+     - 13,943 / 5,393 / 6,689
+   * - all
+     - 19,269 / 5,427 / 6,731
+
+The buffer column counts every hold buffer on the way back from a scan input, so a chain shared by two ends counts
+twice here (6,731 against 6,582 in the class table). For the padded pairs at FF (SS in brackets), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Padded pairs, median
+     - top-route-11
+   * - nominal skew, midway between early and late
+     - 0.7 (0.9)
+   * - skew with the derates, before pessimism removal
+     - 39.7 (65.3)
+   * - skew after common path pessimism removal
+     - 14.4 (25.9)
+   * - hold requirement after the launch clock (skew, uncertainty 8 ps, library hold)
+     - 28.7 (45.1)
+   * - data path without the buffers (clock to QN and wire)
+     - 30.8 (60.4)
+
+Cause
+-----
+
+The neighbours have no real skew: half of them differ by less than 1 ps. What they have is the 5% early and late
+derate on the part of the two clock paths that they do not share. Each clock gate has its own small tree (two levels
+below the gate), and the gates hang from leaves of the top's tree that lie far apart in the tree, so two flops 1.4 um
+apart typically share only the upper half of a 500 ps path. The derates on the rest come to 14 ps at FF after
+pessimism removal. With 8 ps of uncertainty and the flop's hold time the scan input needs about 29 ps after the
+launch clock, and the flop's own clock to QN and a short wire give 31 ps. The repair margin of 5 ps then pads about
+two pairs in five of those under different gates, and none of the 4,333 pairs under one leaf.
+
+The scan chains are stitched after the first global placement (``flow/l2_bank/scan_stitch.tcl``), in one serpentine
+over bands of four rows for each clock, before the clock tree exists. The gates exist by then (they come from the
+RTL), but the order ignores them: 72% of neighbour pairs cross from one gate to another.
+
+The ports have a different cause. Their minimum input delay is 0 from the register nearest the mean clock
+arrival (``u_hub.gen_station[6].u_station.gen_front[0].payload_n_q[10]``), and the check launches the data at that
+register's early arrival and captures it at the capturing register's late one, with no common path removed. At FF
+the reference register's clock arrives at 287.6 ps early and 327.6 ps late, and the capture registers' at a median
+of 321.4 ps late. The data reaches them at a median of 310.6 ps against a requirement of 335.0 ps. The 34 ps between
+the reference's early arrival and the capture's late one, almost all of it derate, is what the 2,099 input ends pay
+for, in 9,541 buffers.
+
+Proposal
+--------
+
+The smallest change with evidence behind it is in the stitch: order each clock's flops by clock gate first (the
+gates in serpentine order by their centre, and each gate's flops in serpentine order among themselves), then cut the
+runs as now. Chain lengths stay balanced, and nothing changes after the tree. Pairs under one gate were padded at 34
+of 5,326, so class (a) should fall from 6,582 buffers to about the number of gate boundaries in the chains (about 350
+pairs, of which about 40% padded), that is about 6,300 fewer buffers, 5% of the top's cells. The trial of
+top-route-3 with such an order cut 16,055 to 10,810, which fits.
+
+The risk is the hops between gate groups. They are longer than today's, and the flow times the scan inputs for setup
+at 833 ps in the functional mode, since it leaves ``scan_en`` free. The trial read -100.9 ps of setup at SS; a long
+hop between groups, timed at the functional period, would explain it, but that was not checked. If it is so, a setup
+false path to the scan inputs in the layout flow's view (the shift mode times them at 5 ns) would cover it.
+
+A re-stitch after the tree, with neighbours on one leaf, would clear the rest (0 of 4,333 such pairs padded today)
+but changes the netlist between the tree and its hold repair. It would need the scan check and the equivalence run
+again, and the DEF's scan order would no longer follow placement. It gains little over the order by gate.
+
+The ports are a question of budget: about 4,900 of their 9,568 buffers are needed on the routed layout at a minimum
+input delay of 0, about 2,000 at 20 ps and about 800 at 30 ps (estimates from the same tables, at 12.5 ps a buffer
+at FF). A hold budget for the core ports would have to be agreed with the cores' side and written into
+``doc/interface.rst``, which gives none today.
+
+Not established
+---------------
+
+- The cause of the trial's -100.9 ps at SS. Its database is gone.
+- How many buffers a repair on routed wires alone would place. The estimate above neglects the wire each buffer
+  splits, and the repair's sizing at FF is not modelled.
+- Whether sign-off's shift mode, with ``scan_en`` at 1, reads the same hold need at the scan inputs. The uncertainty
+  and the derates are the same, so it should.
