@@ -33,10 +33,11 @@ check_need = for input in $(1); do test -f $$input || { echo "$@: missing input 
 check_parasitics = $(if $(filter %/place.odb %/cts.odb,$(1)),placement,extract)
 
 .PHONY: checks xcheck check-util-l2_bank check-channels check-crossing check-clock-flat crossing-inputs
+.PHONY: check-flat check-flat-fault crossing-report budget-table
 .PHONY: $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-clock-$(level) check-scan-$(level))
 
 checks: $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-clock-$(level) check-scan-$(level)) \
-  check-util-l2_bank check-channels check-crossing check-clock-flat xcheck
+  check-util-l2_bank check-channels check-flat check-crossing check-clock-flat xcheck
 
 # SLVT share of the standard cells on the newest DEF of a level
 SLVT_LIMIT = 28
@@ -72,12 +73,27 @@ check-channels:
 	$(CHECK_PYTHON) checks/channels.py --lef $(CHECK_ABSTRACTS_stronsay_l2) --master l2_bank --max-channel 8 \
 	  $(addprefix --orientation ,$(CHECK_BANK_ORIENTATIONS)) build/stronsay_l2/placed.def
 
-# Flat timing across the partition boundary, one corner a session, on the final databases of
-# both levels. CROSSING_STAGE=place runs it on the placed ones with estimated parasitics.
+# Flat timing of the whole hierarchy on the final databases of both levels: the top's netlist with the
+# partition's in every copy, each level's extracted parasitics, both modes at SS and FF, one corner a
+# session. CROSSING_STAGE=place runs it on the placed databases with estimated parasitics. A session is
+# run again when its netlists, parasitics, constraints or scripts are newer than its summary. A flat session
+# takes about 20 s and 1.5 GB on FLAT_THREADS threads; make -j2 runs two at a time.
 CROSSING_STAGE ?= final
 CROSSING = $(CHECKS_BUILD)/crossing/$(CROSSING_STAGE)
-CROSSING_UNTIMED = scan_en test_mode scan_in scan_out
 CROSSING_CLOCKS = $(if $(filter place,$(CROSSING_STAGE)),ideal,propagated)
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)/$(corner)))
+FLAT_PARASITICS = $(CROSSING)/stronsay_l2.spef $(CROSSING)/l2_bank.spef
+FLAT_RESULTS = $(foreach run,$(FLAT_RUNS),$(CROSSING)/$(run)/summary.txt $(CROSSING)/$(run)/partition.txt)
+FLAT_THREADS ?= 4
+$(FLAT_PARASITICS) $(FLAT_RESULTS): FLOW_THREADS = $(FLAT_THREADS)
+
+# Pins without a path in a mode, as MODE:PIN[:CHECK]=REASON, where held is a constant of the mode's
+# set_case_analysis and false a false path of the top's SDC. Pins that the top leaves open are found in the
+# netlist; any other pin of a copy without a path fails.
+CROSSING_UNTIMED = func:scan_en=held func:test_mode=held func:scan_in:setup=false func:scan_out=false \
+  shift:scan_en=held shift:test_mode=held
 
 # $(call flat_inputs,LEVEL): netlist and parasitics of a level, written again when its database is newer
 define flat_inputs
@@ -91,28 +107,92 @@ define flat_inputs
 	  || { grep -h "ERROR" $(CROSSING)/$(1).log; rm -f $(CROSSING)/$(1).spef; exit 1; }
 endef
 
-# $(call flat_session,SCRIPT,CORNER,LOG,VARIABLES)
-flat_session = TOP=stronsay_l2 PARTITION=l2_bank SDC=$(abspath constraints/stronsay_l2/func.sdc) \
-  LIBS="$(call check_libs,$(2))" CORNER=$(2) \
+$(FLAT_PARASITICS): $(CROSSING)/%.spef: FORCE
+	@mkdir -p $(CROSSING)
+	$(call flat_inputs,$*)
+
+crossing-inputs: $(FLAT_PARASITICS)
+
+# $(call flat_session,SCRIPT,MODE,CORNER,LOG,VARIABLES): the top's SDC of the mode unless VARIABLES name another
+flat_session = TOP=stronsay_l2 PARTITION=l2_bank MODE=$(2) SDC=$(abspath constraints/stronsay_l2/$(2).sdc) \
+  LIBS="$(call check_libs,$(3))" CORNER=$(3) \
   TOP_NETLIST=$(abspath $(CROSSING)/stronsay_l2.v) TOP_SPEF=$(abspath $(CROSSING)/stronsay_l2.spef) \
   PARTITION_NETLIST=$(abspath $(CROSSING)/l2_bank.v) PARTITION_SPEF=$(abspath $(CROSSING)/l2_bank.spef) \
-  $(4) $(call pnr_script,$(1),$(3)) || { grep -h "ERROR" $(3); exit 1; }
+  $(5) $(call pnr_script,$(1),$(4)) || { grep -h "ERROR" $(4); exit 1; }
 
-crossing-inputs:
-	@mkdir -p $(CROSSING)/SS $(CROSSING)/FF
-	$(call flat_inputs,l2_bank)
-	$(call flat_inputs,stronsay_l2)
+# $(call flat_run,MODE,CORNER): the flat session, and the partition alone with its own constraints of the mode
+define flat_run
+$(CROSSING)/$(1)/$(2)/summary.txt: $(FLAT_PARASITICS) constraints/stronsay_l2/$(1).sdc checks/flat_design.tcl \
+  checks/crossing.tcl
+	@mkdir -p $$(@D)
+	$$(call flat_session,checks/crossing.tcl,$(1),$(2),$$(@D)/crossing.log,CLOCKS=$$(CROSSING_CLOCKS) \
+	  PATHS=$$(abspath $$(@D)/paths.tsv) COPIES=$$(abspath $$(@D)/copies.tsv) SUMMARY=$$(abspath $$@))
 
-check-crossing: crossing-inputs
-	$(foreach corner,SS FF,$(call flat_session,checks/crossing.tcl,$(corner),$(CROSSING)/$(corner)/crossing.log,\
-	  CLOCKS=$(CROSSING_CLOCKS) PATHS=$(abspath $(CROSSING)/$(corner)/paths.tsv) \
-	  SUMMARY=$(abspath $(CROSSING)/$(corner)/summary.txt)) && ) true
-	$(CHECK_PYTHON) checks/crossing_table.py --sdc constraints/l2_bank/func.sdc --untimed $(CROSSING_UNTIMED) \
-	  --corner SS:$(CROSSING)/SS --corner FF:$(CROSSING)/FF \
+$(CROSSING)/$(1)/$(2)/partition.txt: $(CROSSING)/l2_bank.spef constraints/l2_bank/$(1).sdc checks/flat_partition.tcl
+	@mkdir -p $$(@D)
+	PARTITION=l2_bank MODE=$(1) CORNER=$(2) SDC=$$(abspath constraints/l2_bank/$(1).sdc) LIBS="$$(call check_libs,$(2))" \
+	  PARTITION_NETLIST=$$(abspath $$(CROSSING)/l2_bank.v) PARTITION_SPEF=$$(abspath $$(CROSSING)/l2_bank.spef) \
+	  PATHS=$$(abspath $$(@D)/partition_paths.tsv) SUMMARY=$$(abspath $$@) \
+	  $$(call pnr_script,checks/flat_partition.tcl,$$(@D)/partition.log) || { grep -h "ERROR" $$(@D)/partition.log; exit 1; }
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+# every mode and corner: slack, violating endpoints and the worst paths, the copies beside the partition alone
+flat_options = $(foreach run,$(FLAT_RUNS),--run $(1)/$(run)) $(addprefix --orientation ,$(CHECK_BANK_ORIENTATIONS))
+check-flat: $(FLAT_RESULTS)
+	$(CHECK_PYTHON) checks/flat_summary.py $(call flat_options,$(CROSSING)) --table $(CROSSING)/flat.rpt
+
+# every pin of every copy in both modes beside the partition's port budgets of the mode
+crossing_options = $(call flat_options,$(1)) $(addprefix --untimed ,$(CROSSING_UNTIMED)) \
+  $(foreach mode,$(FLAT_MODES),--partition-sdc $(mode):constraints/l2_bank/$(mode).sdc)
+check-crossing: $(FLAT_RESULTS)
+	$(CHECK_PYTHON) checks/crossing_table.py $(call crossing_options,$(CROSSING)) \
 	  --table $(CROSSING)/crossing.rpt --paths $(CROSSING)/crossing_paths.tsv
 
+# The integrator's report, committed: the summary and group tables, and every row. CROSSING_RUN names the
+# layout that the runs read.
+CROSSING_RUN ?= unnamed
+CROSSING_REPORT = runs/crossing
+crossing-report: $(FLAT_RESULTS)
+	@mkdir -p $(CROSSING_REPORT)
+	$(CHECK_PYTHON) checks/crossing_table.py $(call crossing_options,$(CROSSING)) \
+	  --table $(CROSSING)/crossing.rpt --paths $(CROSSING)/crossing_paths.tsv \
+	  --report $(CROSSING_REPORT)/crossing_report.txt --csv $(CROSSING_REPORT)/crossing_paths.csv \
+	  --run-name $(CROSSING_RUN) --target crossing-report
+
+# the specification's budget table, from the history of the partition's SDC and the committed report
+budget-table: crossing-report
+	$(CHECK_PYTHON) checks/budget_table.py $(foreach mode,$(FLAT_MODES),--partition-sdc $(mode):constraints/l2_bank/$(mode).sdc) \
+	  --paths $(CROSSING_REPORT)/crossing_paths.csv --out doc/budgets.rst
+
+# Both checks on copies of the results with one edit each: a negative slack or an output that arrives after
+# its budget must fail them (exit 1), and a missing line must stop them (exit 2). This target passes only
+# when each case does so.
+FLAT_FAULT = $(CROSSING)/fault
+# $(call fault_case,CASE,EDIT,CODE,CHECK)
+define fault_case
+	rm -rf $(FLAT_FAULT)/$(1)
+	$(foreach run,$(FLAT_RUNS),mkdir -p $(FLAT_FAULT)/$(1)/$(run) && cp $(CROSSING)/$(run)/*.t* $(FLAT_FAULT)/$(1)/$(run)/ && ) true
+	cd $(FLAT_FAULT)/$(1) && $(2)
+	$(4) > $(FLAT_FAULT)/$(1)/check.log; status=$$?; grep -h -e "FAIL " -e "cannot run" $(FLAT_FAULT)/$(1)/check.log; \
+	  test $$status -eq $(3) || { echo "$@: $(1) exited $$status, not $(3)"; exit 1; }
+endef
+check-flat-fault: $(FLAT_RESULTS)
+	$(call fault_case,flat-negative,sed -i 's/^hold_wns_ps .*/hold_wns_ps -0.4/; s/^hold_violators .*/hold_violators 1/' \
+	  shift/FF/summary.txt,1,$(CHECK_PYTHON) checks/flat_summary.py $(call flat_options,$(FLAT_FAULT)/flat-negative))
+	$(call fault_case,flat-missing,sed -i '/^setup_violators /d' func/FF/summary.txt,2,\
+	  $(CHECK_PYTHON) checks/flat_summary.py $(call flat_options,$(FLAT_FAULT)/flat-missing))
+	$(call fault_case,crossing-negative,awk -F'\t' -v OFS='\t' '$$1 == "u_bank5" && $$2 == "req_valid" { $$5 = "-0.4" } 1' \
+	  func/SS/paths.tsv > paths.tsv && mv paths.tsv func/SS/paths.tsv,1,\
+	  $(CHECK_PYTHON) checks/crossing_table.py $(call crossing_options,$(FLAT_FAULT)/crossing-negative))
+	$(call fault_case,crossing-budget,awk -F'\t' -v OFS='\t' '$$1 == "u_bank6" && $$2 == "rsp_data[62]" { $$6 = "700.0" } 1' \
+	  func/SS/paths.tsv > paths.tsv && mv paths.tsv func/SS/paths.tsv,1,\
+	  $(CHECK_PYTHON) checks/crossing_table.py $(call crossing_options,$(FLAT_FAULT)/crossing-budget))
+	$(call fault_case,crossing-missing,sed -i '/^u_bank3\tscan_in\[2\]\t/d' shift/SS/paths.tsv,2,\
+	  $(CHECK_PYTHON) checks/crossing_table.py $(call crossing_options,$(FLAT_FAULT)/crossing-missing))
+
 check-clock-flat: crossing-inputs
-	$(call flat_session,checks/clock_tree.tcl,SS,$(CROSSING)/clock_tree.log,REPORT=$(abspath $(CROSSING)/clock_tree.rpt))
+	$(call flat_session,checks/clock_tree.tcl,func,SS,$(CROSSING)/clock_tree.log,REPORT=$(abspath $(CROSSING)/clock_tree.rpt))
 	$(CHECK_PYTHON) checks/clock_report.py --name flat $(addprefix --clock ,$(CHECK_CLOCKS_stronsay_l2)) \
 	  $(CROSSING)/clock_tree.rpt
 
