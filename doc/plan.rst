@@ -301,6 +301,9 @@ Budgets
      - at most 28% of cells
      - LVT elsewhere
 
+The port budgets as first set and as revised from flat timing, with the flat slack of each group now, are in
+doc/budgets.rst.
+
 Sizes
 -----
 
