@@ -12,6 +12,7 @@ all:
 include tools/tools.mk
 include $(sort $(wildcard flow/*/stages.mk))
 include checks/checks.mk
+include flow/stronsay_l2/views.mk
 include checks/closure.mk
 include checks/pin_order.mk
 include formal/mutants/mutants.mk
@@ -54,14 +55,16 @@ check-power-sources: build/stronsay_l2/final.def
 	$(PYTHON) scripts/bump_sources.py $< build/stronsay_l2/power.toml
 	cmp build/stronsay_l2/power.toml $(TOP_POWER_SOURCES)
 
-# Every level from a clean checkout to GDS, sign-off on each (one whole run at a time, the partition first,
-# since the top reads its report) and the project's own checks. Outside CI: it takes about two hours.
+# Every level from a clean checkout to GDS and its views, sign-off on each (one whole run at a time, the partition
+# first, since the top reads its report) and the project's own checks. Outside CI: it takes about five hours on
+# 15 cores, most of it in the top's sign-off.
 SIGNOFF_CORES ?= 4
 .PHONY: signoff
 signoff:
 	$(MAKE) place-l2_bank final-l2_bank views-l2_bank eq-l2_bank check-l2_bank
 	signoff run signoff/l2_bank.toml -j $(SIGNOFF_CORES)
-	$(MAKE) place-stronsay_l2 final-stronsay_l2 eq-stronsay_l2 check-stronsay_l2 check-power-sources
+	$(MAKE) place-stronsay_l2 final-stronsay_l2 views-stronsay_l2 eq-stronsay_l2 check-stronsay_l2 check-power-sources \
+	  check-views-stronsay_l2 check-pin-order
 	signoff run signoff/stronsay_l2.toml -j $(SIGNOFF_CORES)
 	$(MAKE) checks
 
