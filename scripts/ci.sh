@@ -25,27 +25,6 @@ step() {
   tail -n 25 "build/ci/$name.log"
 }
 
-# $1 pending key, $2 name, rest the command: a step whose miss signoff/pending lists by that key runs and is
-# reported, and its failure is counted as a listed miss rather than a CI failure
-listed=()
-step_listed() {
-  local key=$1 name=$2
-  shift 2
-  echo "=== $name: $*"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed"
-  elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-    listed+=("$name")
-    echo "--- $name FAILED, a listed miss ($key in signoff/pending)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED"
-  fi
-  tail -n 25 "build/ci/$name.log"
-}
-
 # signoff: a SIGNOFF OPEN or PARTIAL exits 0; FAIL and ERROR do not
 step lock signoff lock
 step function-l2_bank signoff run signoff/l2_bank.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" --out build/ci/signoff-l2_bank
@@ -74,6 +53,11 @@ step early-stronsay_l2 signoff run signoff/stronsay_l2.toml --early build/strons
 step floorplan-l2_bank make --no-print-directory check-l2_bank
 step floorplan-stronsay_l2 make --no-print-directory check-stronsay_l2
 
+# the top's hand-off views and the pin order, each held to the layout
+step views-stronsay_l2 make --no-print-directory views-stronsay_l2
+step check-views-stronsay_l2 make --no-print-directory check-views-stronsay_l2
+step pin-order make --no-print-directory check-pin-order
+
 # own checks on what the flow left
 step slvt-l2_bank make --no-print-directory check-slvt-l2_bank
 step slvt-stronsay_l2 make --no-print-directory check-slvt-stronsay_l2
@@ -83,16 +67,19 @@ step scan-l2_bank make --no-print-directory check-scan-l2_bank
 step scan-stronsay_l2 make --no-print-directory check-scan-stronsay_l2
 step clock-stronsay_l2 make --no-print-directory check-clock-stronsay_l2
 step channels make --no-print-directory check-channels
-step_listed stronsay_l2:slack crossing make --no-print-directory check-crossing
+step flat make --no-print-directory check-flat
+step crossing make --no-print-directory check-crossing
 step clock-flat make --no-print-directory check-clock-flat
 step power-sources make --no-print-directory check-power-sources
 step reset-xcheck make --no-print-directory xcheck
 
-if [ "${#listed[@]}" -gt 0 ]; then
-  echo "listed misses: ${listed[*]}"
-fi
+# each own check above, seen to fail on a damaged copy of its input
+step flat-fault make --no-print-directory check-flat-fault
+step pin-order-fault make --no-print-directory check-pin-order-fault
+step views-fault make --no-print-directory check-views-stronsay_l2-fault
+
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
-echo "ci: $passed passed, ${#listed[@]} listed misses, $failed failed"
+echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -26,6 +26,15 @@ gds = "build/l2_bank/final.gds"
 lib = { slow = "build/l2_bank/l2_bank_SS.lib", typical = "build/l2_bank/l2_bank_TT.lib", fast = "build/l2_bank/l2_bank_FF.lib" }
 report = "build/signoff/l2_bank/report.json"
 
+# the top's hand-off views, committed for the chip, equal to a fresh build
+[[rebuilt]]
+committed = "views/stronsay_l2/stronsay_l2.lef"
+built = "build/stronsay_l2/views/stronsay_l2.lef"
+
+[[rebuilt]]
+committed = "views/stronsay_l2/stronsay_l2_*.lib"
+built = "build/stronsay_l2/views/stronsay_l2_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
