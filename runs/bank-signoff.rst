@@ -50,3 +50,10 @@ Runs bank-signoff-5 (commit 6ec2bfb) and bank-signoff-6 (commit d3f9365, on a ne
 rebuilt from the committed files by ``make place-l2_bank final-l2_bank views-l2_bank``) ran the whole sign-off again
 (``-j 4 --record``) and printed SIGNOFF PASS with the figures of bank-signoff-4 (``runs/l2_bank-signoff-4.txt``):
 setup +18.5 ps at SS, hold +4.4 ps at FF, 28 checks passed. bank-signoff-6 took about 2,250 s, beside a build of the top.
+
+Run bank-signoff-7 (commit 2eb3553, ``-j 4 --record``, about 2,700 s beside other runs) is the first under the new
+locked limits: a goal on ``die_area_um2`` of at most 11,254 um2 (the outline at 66%) and a cell ceiling of 16,000.
+It printed SIGNOFF PASS with 29 checks passed: die area 11,253 um2, 7,959 synthesized cells, setup +18.5 ps at SS,
+hold +4.4 ps at FF, the figures of bank-signoff-6. Its 35 inputs, as its report lists them with their checksums (the
+partition's DEF, GDS and netlist, its SDC, RTL and testbench), are unchanged at commit 5ee97e8, the commit of the
+top's run top-signoff-6, and no file of the partition's flow or configuration changed in between.

@@ -182,3 +182,89 @@ Not established
   splits, and the repair's sizing at FF is not modelled.
 - Whether sign-off's shift mode, with ``scan_en`` at 1, reads the same hold need at the scan inputs. The uncertainty
   and the derates are the same, so it should.
+
+Trial: scan order by clock gate
+-------------------------------
+
+Run top-trial-12 built the top again from the floorplan in a scratch work tree, with the partition of top-route-11
+unchanged, and one change: the stitch puts each clock's flops in groups by clock gate before it cuts the chains (the
+gates in serpentine order by the centre of their flops, each group's flops in serpentine order over bands of four
+rows, flops on no gate as one group), set for the top only. Chain count and lengths stay as they were (15 chains of
+1,280 or 1,281 flops, and 80 on ``fabric_clk``), with 346 gate boundaries along the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers, ends / buffers
+     - top-route-11
+     - top-trial-12
+   * - after the clock tree (stage report)
+     - 16,509
+     - 10,868
+   * - added by the ECO
+     - 475
+     - 105
+   * - (a) scan neighbour
+     - 5,427 / 6,582
+     - 195 / 265
+   * - (c) functional, inside the top
+     - 923 / 770
+     - 608 / 923
+   * - (d) partition pin
+     - 74 / 64
+     - 120 / 62
+   * - (e) top-level port
+     - 2,126 / 9,568
+     - 2,358 / 9,723
+   * - all, on the final database
+     - 8,550 / 16,984
+     - 3,281 / 10,973
+   * - cells of the top
+     - 116,913
+     - 113,742
+
+Neighbour pairs under one leaf buffer rose from 4,333 to 15,387, and pairs under different gates fell from 13,943 to
+346 (97 of them padded). Setup did not suffer (stage reports, setup at SS, hold at FF, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, top-route-11
+     - top-trial-12
+     - Hold WNS, top-route-11
+     - top-trial-12
+   * - clock tree
+     - -0.6
+     - +0.7
+     - +5.0
+     - +5.4
+   * - global route (flow's view, ``scan_en`` free)
+     - -99.1
+     - -76.3
+     - -30.9
+     - -18.1
+   * - detailed route
+     - -60.8
+     - -36.7
+     - -5.5
+     - +3.8
+   * - ECO and touch-up
+     - +12.6
+     - +11.8
+     - +4.0
+     - +5.1
+
+The router left no violation. On the trial's clock tree database, timed at SS with ``scan_en`` free, the worst scan
+input has +359.3 ps of setup at the functional period, on the longest hop between groups (332.8 um); the median hop
+between groups is 4.9 um. A scan input would need about 900 ps of data delay to fail, so the long hops cannot explain
+the -100.9 ps of the earlier trial. The worst setup ends on global routes are functional station-to-port and
+hub-to-bank paths, as in top-route-11, and -100.9 ps is about what the present build reads on global routes before
+the ECO (-99.1 ps). That earlier figure was most likely read there, but its database is gone, so this is not proved.
+
+The change is not in the signed-off layout: top-signoff-6 was already running on top-route-11 when the trial ended,
+and the order must first pass the scan flush, the equivalence proof and a whole sign-off of its own. Because the
+stitch script is also a place-stage input of the partition, adopting it rebuilds ``l2_bank`` from placement; its own
+order is meant to stay as it is, which a rebuild must confirm. The rise of class (c) by 153 buffers and of class (e)
+by 155 was not looked into. Class (e), the core ports, keeps 9,723 buffers either way, since it follows from a
+minimum input delay of 0 against the derated clock; only a hold budget agreed with the cores would reduce it.

@@ -151,3 +151,21 @@ and the top by top-route-11, whose stage figures equal top-route-10's. Its print
 - mutants, tried again: 24 of 30 caught (bar 26) and one other proved equivalent by the check, the six survivors
   (8, 25, 27, 28, 29, 30) as before. ``make mutant-proofs`` ran again on the same commit: 12 of 12 as expected (each
   survivor proved equivalent, each control failed). The control-logic item passed.
+
+Mutants at patience 16
+----------------------
+
+Run top-mutants-1 (``--only mutants``, commit e775543, patience raised from 4 to 16) took 1,172 s and left the same
+six survivors (8, 25, 27, 28, 29, 30): 24 of 30 caught against the bar of 26, "1 others proved equivalent", and the
+control-logic item passed. For each survivor the check writes two proof commands, an equivalence proof under a CPU
+limit of 20 s and a search under 52 s; their logs are empty, so both ran out of time. A second run with the same
+configuration at patience 4, stopped once its proof commands were written, wrote the same commands with the same
+limits, file for file. Patience therefore does not reach these proofs, and the row in ``signoff/pending`` stays, with
+what the check printed.
+
+Survivors 25 and 28 take the reset term out of the hub queue's control gate enable. A register behind that gate then
+misses its reset on silicon whenever it powers up with the gate closed, while in simulation an unknown gated clock
+still counts as an edge, so the reset check passed on both. ``make xcheck`` now runs the reset testbench a second time
+with the reset taken straight from the pins (test mode), where every gated clock must be known from its first edge
+(from the second inside a partition, which registers its reset once more). It fails on both mutants (16 gates each),
+and the top's configuration plants both as faults for the ``faults`` check (``--only faults``: 3 of 3 passed).
