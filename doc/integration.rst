@@ -389,7 +389,9 @@ straight from the pins), which the top signed off flat in both modes (top-signof
 ``make check-views-stronsay_l2`` compares the abstract with the DEF and the GDS, and the SS and FF Liberty files with
 flat timing of 58 sample ports (the first, middle and last bit of each port group) within 10 ps. On the views of
 top-route-11 it passed, with the worst arc 5.6 ps off at SS and 2.7 ps at FF (``rsp_op[32]``). The TT Liberty is
-not compared with anything.
+not compared with anything. The setup and hold arcs hold the 5% cell derate of the functional SDC, but the
+clock-to-output and reset-to-output arcs do not (about 35 ps faster at SS without it), so the chip's constraints must
+apply the same derate to the macro's delay arcs. The check applies it before it compares them.
 
 Both SDC files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which refers the port delays to the
 register nearest the mean clock arrival. A chip flow without that file should refer the delays of the next section to
