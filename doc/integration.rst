@@ -6,9 +6,10 @@ of the partition ``l2_bank``. The chip places four of them. This page gives what
 reset, test and time the macro. The behaviour at the ports is specified in the interface (doc/interface.rst) and the
 design behind it in the specification (doc/plan.rst).
 
-The figures come from the layout of run top-route-11 (commit d3f9365) and the sign-off runs on it, bank-signoff-6 for
-the partition and top-signoff-5 for the top, unless a row names another source. The top is not signed off yet. Its
-whole run ended SIGNOFF OPEN on the mutant check's tool row alone (README, Targets and results).
+The figures come from the layout of run top-route-11 (commit d3f9365, built again unchanged at 5ee97e8) and the
+sign-off runs on it, bank-signoff-7 for the partition and top-signoff-6 for the top, unless a row names another
+source. The top is not signed off yet. Its whole run ended SIGNOFF OPEN on the mutant check's tool row alone (README,
+Targets and results).
 
 Outline and placement
 ---------------------
@@ -196,11 +197,11 @@ leave of the 3%.
    * - ``l2_bank``
      - 0.24%
      - 0.24%
-     - bank-signoff-6 (one figure for the partition)
+     - bank-signoff-7 (one figure for the partition)
    * - ``stronsay_l2``, from the bumps
      - 1.53% (10.7 mV, at ``u_bank7``)
      - 1.67% (11.7 mV, at the south port strip)
-     - top-signoff-5
+     - top-signoff-6
    * - Both levels
      - 1.77%
      - 1.91%
@@ -210,7 +211,7 @@ leave of the 3%.
      - 1.09%
      - 3% less the sum
 
-The workload power in top-signoff-5 is 496 mW for the macro, of which 445 mW is in the eight partitions. Each SRAM is
+The workload power in top-signoff-6 is 496 mW for the macro, of which 445 mW is in the eight partitions. Each SRAM is
 counted at 3 mW (``signoff/l2_bank.toml``).
 
 Clocks
@@ -384,7 +385,7 @@ parasitics, propagated clocks and no source latency. The session reads the funct
 ``test_mode`` is held at 0 and ``scan_en`` is left free, so the scan ports keep their arcs. The views therefore serve
 the functional mode. The shift mode has its own constraints in ``stronsay_l2_shift.sdc``, a copy of
 ``constraints/stronsay_l2/shift.sdc``. The view does not model the paths that ``test_mode`` = 1 opens (the resets
-straight from the pins), which the top signed off flat in both modes (top-signoff-5, slack 36 of 36 at every corner).
+straight from the pins), which the top signed off flat in both modes (top-signoff-6, slack 36 of 36 at every corner).
 
 ``make check-views-stronsay_l2`` compares the abstract with the DEF and the GDS, and the SS and FF Liberty files with
 flat timing of 58 sample ports (the first, middle and last bit of each port group) within 10 ps. On the views of

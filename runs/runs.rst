@@ -330,3 +330,53 @@ an estimate.
      - not read
      - 0 (sign-off routing check)
      - SIGNOFF OPEN only for the mutants tool row: 29 checks passed; IR 1.53% VDD, 1.67% VSS; 496 mW
+   * - bank-signoff-7
+     - ``l2_bank``
+     - 2eb3553 (inputs equal at 5ee97e8)
+     - whole sign-off under the new locked limits (die-area goal, cell ceiling 16,000)
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS, 29 checks; die 11,253 um2; 7,959 synthesized cells
+   * - top-mutants-1
+     - ``stronsay_l2``
+     - e775543
+     - ``--only mutants`` at patience 16
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24 of 30 caught (bar 26), the same six survivors; their proofs stop at 20 s and 52 s of CPU at any patience
+   * - top-trial-12
+     - ``stronsay_l2``
+     - 79243f6 with the scan order by clock gate, not committed
+     - trial in a scratch work tree, floorplan to final
+     - +11.8 (stage report)
+     - 0
+     - +5.1 (FF, stage report)
+     - not read
+     - 0
+     - hold buffers 10,973 against 16,984; 113,742 cells
+   * - top-drc-2, top-drc-3
+     - ``stronsay_l2``
+     - e775543, top-route-11 layout
+     - ``--only drc --seed 2`` and ``--seed 3``, stopped to leave the cores to the whole runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - no verdict
+     - 331 windows drawn each; 61 and 64 of them checked before the stop
+   * - top-signoff-6
+     - ``stronsay_l2``
+     - 5ee97e8, top-route-11 layout
+     - whole sign-off in every mode (``-j 8 --record``), with the partition of bank-signoff-7 and the top's views
+     - +13.4
+     - 0
+     - +4.4
+     - not read
+     - 0 (sign-off routing check)
+     - SIGNOFF OPEN only for the mutants tool row: 30 checks passed; IR 1.53% VDD, 1.67% VSS; 496.5 mW

@@ -330,3 +330,13 @@ final DEF and netlist byte for byte.
 A third build, run top-route-11, on a new machine at commit d3f9365 with every result rebuilt from the committed
 files, gave the stage figures of top-route-10 again: setup +12.6 ps at SS, hold +4.0 ps at FF, 116,913 cells,
 global-route overflow 27 and 0 router violations.
+
+The M8 grid as built
+--------------------
+
+``flow/stronsay_l2/pdn.tcl`` asks for each M8 strap as three straps of 0.6 um, 0.1 um apart. The final DEF of
+top-route-11 holds 105 M8 straps of 0.6 um, one of each rail every 10.8 um (52 VDD, 53 VSS), at the offset of the
+first piece only; the power grid step drops the other two without a message. The M6.W.2 fault went away because
+each strap is 0.6 um wide, and the IR figures of top-ir-10 and top-signoff-5 were read on this grid, so they stand.
+The script and its comment will be brought in line with the built grid at the next change of the top's layout,
+since any edit of the file rebuilds the top from its floorplan.

@@ -169,3 +169,24 @@ still counts as an edge, so the reset check passed on both. ``make xcheck`` now 
 with the reset taken straight from the pins (test mode), where every gated clock must be known from its first edge
 (from the second inside a partition, which registers its reset once more). It fails on both mutants (16 gates each),
 and the top's configuration plants both as faults for the ``faults`` check (``--only faults``: 3 of 3 passed).
+
+Run top-signoff-6
+-----------------
+
+The whole run (``-j 8 --record``, 12,084 s) at commit 5ee97e8, on the layout of top-route-11 and the partition of
+bank-signoff-7, with the top's hand-off views held to a fresh build, patience 16 and the two new reset faults. Its
+printout is excerpted in ``runs/stronsay_l2-signoff-6.txt``.
+
+- Verdict SIGNOFF OPEN: 30 checks passed; the only open item is the mutant check's ``tool:`` row.
+- rebuilt passed: the committed LEF and the three Liberty files equal those of ``make views-stronsay_l2``.
+- slack 36 of 36 in both modes at every corner: setup +13.4 ps at SS, hold +4.4 ps at FF, 82,114 timed endpoints.
+- ir: 1.53% on VDD (10.7 mV at ``u_bank7``) and 1.67% on VSS (11.7 mV at the south edge); power 496.5 mW.
+- drc passed on the default seed's 331 windows, with 258,974 markers in the 11 stock rules (``runs/top-drc-coverage.rst``).
+- faults 3 of 3, the reset check failing on mutants 25 and 28 as planted.
+- mutants: 24 of 30 caught (bar 26), the same six survivors; the control-logic item 20 of 20.
+- Every figure equals top-signoff-5's, so ``runs/signoff.csv`` did not change.
+
+CI ran in a clean clone of the same commit (35 steps passed, none failed, about 85 minutes). Its rebuild from the
+committed files gave both final DEFs, the top's LEF and Liberty and the views' manifest byte for byte as the build
+that was signed off. ``make checks`` on the same build passed every check (SLVT 2.2% and 13.9%, 48 chains flushed,
+flat timing clean in both modes, 3,216 crossing rows, XCHECK PASS in both runs).

@@ -67,6 +67,13 @@ def main():
         view = __import__("klayout.lay", fromlist=["LayoutView"]).LayoutView()
         view.show_layout(layout, False)
         view.add_missing_layers()
+        # the die as an outline, the windows read as solid
+        for properties in view.each_layer():
+            solid = properties.source_layer == 2
+            properties.dither_pattern = 0 if solid else 1
+            properties.fill_color = 0x3060c0 if solid else 0xffffff
+            properties.frame_color = 0x3060c0 if solid else 0x000000
+        view.set_config("background-color", "#ffffff")
         view.max_hier()
         view.zoom_fit()
         view.save_image(args.picture, 300, 600)

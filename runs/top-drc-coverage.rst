@@ -1,0 +1,43 @@
+Layout rules over the top die
+=============================
+
+Sign-off's drc check cuts the top's die (283.824 x 568.08 um) into 1,653 windows of about 10 um and runs the
+flow's KLayout deck on a fifth of them, 331 windows drawn by its seed. Each window is read with a halo, so 331
+windows cover about a quarter of the die's area. ``scripts/drc_windows.py`` finds each window from the wiring
+clipped into its GDS and adds up the area of the die that a set of runs has read (``--checked`` counts only the
+windows whose deck run finished). The draw is not uniform: the spine's crossbar and the port strips along both
+edges are drawn far more often than the partitions, so further seeds add less and less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows checked
+     - Die area read
+     - Union read
+   * - top-signoff-6 (commit 5ee97e8)
+     - default
+     - 331 of 331
+     - 25.8%
+     - 25.8%
+   * - top-drc-2
+     - 2
+     - 61 of 331 (stopped)
+     - 4.2%
+     - 26.1%
+   * - top-drc-3
+     - 3
+     - 64 of 331 (stopped)
+     - 4.4%
+     - 26.2%
+
+The windows drawn by the default seed and seeds 2 to 4 together would cover 50.4% of the die. Only the default seed's
+run reached a verdict: drc PASS in top-signoff-6, with its 258,974 markers all in the 11 rules that stock blocks
+break too (``V5.M6.AUX.2`` 127,270, ``V4.M5.AUX.2`` 42,467, ``M4.S.5`` 21,814, ``V2.M3.AUX.2`` 20,535, ``M1.S.2``
+14,493, ``LIG.S.4-5`` 14,380, ``M5.S.5`` 11,980, ``V7.M8.AUX.2`` 5,542 and three smaller ones). Runs with seeds 2
+and 3 were started beside the whole runs and stopped after an hour, since each window takes about three core minutes
+and a seed needs about 16 core hours; they had reached no verdict, so their markers are not judged here.
+
+The union that has been checked is 26.2% of the die, well short of the whole. Checking the rest of the die needs
+further seeds run to their verdict on a machine with the cores free.

@@ -11,50 +11,63 @@ mirrored pairs around the spine.
 <img src="doc/images/stronsay_l2_final.png" width="200" alt="routed top level: signal wiring on M2 to M7 over the eight partitions">
 <img src="doc/images/l2_bank_final.png" width="150" alt="routed partition l2_bank">
 
-The design is **not signed off**. The partition `l2_bank` passes sign-off (bank-signoff-6). The top level's whole
-sign-off run (top-signoff-5) passed 29 checks and stands open on the mutant check alone, whose six survivors are
-proved equivalent mutants (`make mutant-proofs`); that item is a `tool:` row in `signoff/pending`.
+The design is **not signed off**. The partition `l2_bank` passes sign-off (bank-signoff-7). The top level's whole
+sign-off run (top-signoff-6, commit 5ee97e8) passed 30 checks and stands open on the mutant check alone: its six
+survivors stay undecided because the check's own proofs stop at a fixed CPU limit, and the project proves them
+equivalent mutants (`make mutant-proofs`). That item is a `tool:` row in `signoff/pending`. The hand-off views of the
+top, the pin order, the crossing report and the integration notes are in place; release 1.0 has not been made.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-6, d3f9365 |
-| Core clock at SS, top | 833 ps | setup +13.4 ps SS, hold +4.4 ps FF, routed, functional and shift modes | top-signoff-5, d3f9365 |
-| Flat timing across the hierarchy | every crossing within its budget | met at each of 1,608 partition pins; flat WNS +12.6 ps at SS, hold +4.0 ps at FF | check-crossing on top-route-11, d3f9365 |
-| Partition budgets | revised once from flat timing | revised by group, `runs/budget-revision.rst` | top-route-6, 7a4f6d9 |
-| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-5 bench, d3f9365 |
-| Same-address atomic spacing | 1 cycle | 1 | top-signoff-5 bench, d3f9365 |
-| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | top-signoff-5 bench, d3f9365 |
-| SLVT share | at most 28% of cells | 2.2% partition, 13.9% top (both routed) | make checks on top-route-11, d3f9365 |
-| Partition outline | aspect 1 to 1.5, 66% at the start | 86.832 x 129.6 um, aspect 1.49, 65.9% | make checks, d3f9365 |
-| Channels between partitions | at most 8 um | 2.16 um | make checks on top-route-11, d3f9365 |
-| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.67% VSS from the bump array | bank-signoff-6; top-signoff-5, d3f9365 |
-| Top's own logic | at most 72,000 cells | 66,858 synthesized | top-signoff-5, d3f9365 |
-| Coverage | 90% of lines and branches | met at both levels (sign-off's coverage check, in CI) | bank-signoff-6, top-signoff-5 |
-| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` OPEN on the mutant check's tool row | bank-signoff-6, top-signoff-5 |
+| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-7, 2eb3553 |
+| Core clock at SS, top | 833 ps | setup +13.4 ps SS, hold +4.4 ps FF, routed, functional and shift modes | top-signoff-6, 5ee97e8 |
+| Flat timing, SS and FF, both modes | no setup or hold violation | none: setup +12.6 ps (func) and +148.1 ps (shift) at SS, hold +4.0 ps at FF in both | make check-flat on top-route-11, 5ee97e8 |
+| Crossing paths beside their budgets | every crossing listed | 3,216 rows, all met; 700 input pins overrun the top's share of their budget (up to 96.5 ps) on margin the partition leaves | `runs/crossing/`, top-route-11 |
+| Partition budgets | revised once from flat timing | revised by group, table in `doc/budgets.rst` | top-route-6, 7a4f6d9; slack now top-route-11 |
+| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-6 bench, 5ee97e8 |
+| Same-address atomic spacing | 1 cycle | 1 | top-signoff-6 bench, 5ee97e8 |
+| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | top-signoff-6 bench, 5ee97e8 |
+| SLVT share | at most 28% of cells | 2.2% partition, 13.9% top (both routed) | make checks on top-route-11, 5ee97e8 |
+| Partition outline | aspect 1 to 1.5, 66% at the start, at most 11,254 um2 | 86.832 x 129.6 um (11,253 um2), aspect 1.49, 65.9% | bank-signoff-7; make checks, 5ee97e8 |
+| Channels between partitions | at most 8 um | 2.16 um | make checks on top-route-11, 5ee97e8 |
+| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.67% VSS from the bump array | bank-signoff-7; top-signoff-6, 5ee97e8 |
+| Top's own logic | at most 72,000 cells | 66,858 synthesized | top-signoff-6, 5ee97e8 |
+| Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-7, 2eb3553 |
+| Coverage | 90% of lines and branches | met at both levels (sign-off's coverage check, in CI) | bank-signoff-7, top-signoff-6 |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` OPEN on the mutant check's tool row | bank-signoff-7, top-signoff-6 |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
 flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
 
 ## What is run and what is not
 
-- Both levels ran the whole sign-off on one commit, d3f9365, with every result rebuilt from the committed files:
-  `l2_bank` SIGNOFF PASS (bank-signoff-6), `stronsay_l2` SIGNOFF OPEN with 29 checks passed (top-signoff-5,
-  `runs/top-signoff.rst`). drc at the top reads 331 of the die's 1,653 windows, as the command draws them.
+- The top's whole sign-off ran at commit 5ee97e8 (top-signoff-6). The partition's ran at 2eb3553 (bank-signoff-7);
+  its 35 inputs, as its report lists them with their checksums, are unchanged at 5ee97e8, but it was not run again
+  on that commit. CI ran in a clean clone of 5ee97e8 (35 steps passed) and rebuilt both final DEFs and the top's views
+  byte for byte as signed off. The commits after 5ee97e8 change documents, run records and a report script only.
+- drc at the top reads 331 of the die's 1,653 windows, as the command draws them, about 26% of its area. Runs with
+  seeds 2, 3 and 4 were started and did not reach a verdict (`runs/top-drc-coverage.rst`), so most of the die has not
+  been checked against the layout rules.
+- The top carries 16,984 hold buffers: 9,568 on core input ports, whose minimum input delay of 0 meets the derated
+  clock, and 6,582 on scan inputs whose chain neighbour hangs from another clock gate. A scan order by clock gate cut
+  them to 10,973 in a trial (top-trial-12) but is not in the signed-off layout (`runs/top-hold-buffers.rst`).
+- The clock tree is the tree builder's own binary tree along the spine, not the trunk with a tap per bank row that
+  the plan designs (`runs/top-clock-tree.rst`).
+- Release 1.0 (`make signoff` from a clean clone and `signoff run --release` at both levels) has not been made.
 - The top's flow ends with a hold touch-up stage after the ECO, which pads the paths within 3 ps of hold at one
   corner loaded at a time; on the current layout nothing was within 3 ps, so it changed nothing. CI does not gate on
   the clock tree stage's slack, which the ECO stages after it repair; it gates on the routed stages.
 - The mutant check at the top catches 24 of 30 (bar 26). The six survivors are equivalent mutants, proved so with a
-  failing control for each by `make mutant-proofs` (`doc/model.rst`); two of them only from the all-ones start that
-  the check uses. This stands as a `tool:` row in `signoff/pending`.
+  failing control for each by `make mutant-proofs` (`doc/model.rst`); two of them (25 and 28) only from the all-ones
+  start that the check uses, and the reset check's test-mode run fails on both. Raising `patience` to 16 did not let
+  the check decide them. This stands as a `tool:` row in `signoff/pending`.
 - The IR figures count each partition's current where sign-off's analysis feeds it, at the middle of each of its
   supply pin shapes, which the partition's abstract writes as 5.4 um pieces of each strap.
 - The top's equivalence proof leaves registers free rather than pairing them by name; it proves the netlist equal at
   every output and partition pin but claims no one to one register map (`tools/README.rst`).
-- CI runs each step and fails on any miss that `signoff/pending` does not list. The last dry run in a clean clone, at
-  commit 4e436b3, passed every step with no listed miss; the commits after it change run records, documents and the
-  text of `signoff/pending` only, and were not run through CI again before they went in.
+- CI runs each step and fails on any miss; nothing in it depends on `signoff/pending` except sign-off's own verdict.
 - The rtl check compares with `scan_en` and `test_mode` at 0 and leaves the 48 scan outputs out; 9 of its 60,017
   compare points (counters of the register block) rest on 20,000 random cycles rather than a proof.
 
@@ -74,7 +87,12 @@ tool runs each step.
 | `make ci` | the test command: sign-off's function checks at both levels, the flow at full size to GDS at both levels, the equivalence proofs, early sign-off, the floorplan and own checks |
 | `make bench` | the testbench's eleven runs on the RTL |
 | `make final-stronsay_l2` | both levels from RTL to GDS: the partition to its routed views, the top through routing, ECO and GDS |
-| `make signoff` | every level from a clean checkout to GDS, sign-off at each level, and the project's own checks (outside CI, about two hours) |
+| `make signoff` | every level from a clean checkout to GDS and its views, sign-off at each level, and the project's own checks (outside CI, about five hours) |
+| `make views-stronsay_l2` | the top's hand-off views in `build/stronsay_l2/views/` (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, merged GDS, manifest); `make check-views-stronsay_l2` holds them to the layout |
+| `make pin-order` | the pin order in `doc/pin_order/`, from the final DEFs; `make check-pin-order` checks every pin against the top's tracks in both orientations |
+| `make check-flat` | flat timing of the whole hierarchy in both modes at SS and FF |
+| `make crossing-report`, `make budget-table` | the crossing report in `runs/crossing/` and the budget table `doc/budgets.rst` (set `CROSSING_RUN` to the layout's run name) |
+| `make report-hold-buffers`, `make report-clock-levels` | the top's hold buffers by class and its clock tree by level |
 | `make final-l2_bank` | the partition through routing to its final database and GDS |
 | `make model` | the Murphi models (not in CI; needs Debian's rumur) |
 | `make mutant-proofs` | the proofs that the top's surviving mutants are equivalent, each with a control that must fail |
@@ -96,6 +114,7 @@ content of its inputs changes.
 | `tools/` | the tool layer: command lines, the synthesis script and tool notes |
 | `checks/`, `scripts/` | the project's own checks and the CI script |
 | `signoff/` | sign-off configurations, locked limits and the open items |
-| `doc/` | the specification (`plan.rst`), the interface, the review table, the models and integration notes |
+| `views/` | the top's committed LEF and Liberty views and the manifest of every hand-off view |
+| `doc/` | the specification (`plan.rst`), the interface, the budget table, the pin order, the review table, the models and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/` | test inputs written here (`cases/`), the scan shift and reset benches |
