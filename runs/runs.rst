@@ -380,3 +380,13 @@ an estimate.
      - not read
      - 0 (sign-off routing check)
      - SIGNOFF OPEN only for the mutants tool row: 30 checks passed; IR 1.53% VDD, 1.67% VSS; 496.5 mW
+   * - top-drc-4
+     - ``stronsay_l2``
+     - 5ee97e8 configuration, top-route-11 layout
+     - ``--only drc --seed 4``
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 270,292 markers, all in the 11 stock rules; checked die area with the default seed 36.1%

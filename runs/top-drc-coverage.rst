@@ -21,23 +21,32 @@ edges are drawn far more often than the partitions, so further seeds add less an
      - 331 of 331
      - 25.8%
      - 25.8%
+   * - top-drc-4 (top-route-11, configuration of 5ee97e8)
+     - 4
+     - 331 of 331
+     - 24.7%
+     - 36.1%
    * - top-drc-2
      - 2
      - 61 of 331 (stopped)
      - 4.2%
-     - 26.1%
+     - 36.1%
    * - top-drc-3
      - 3
      - 64 of 331 (stopped)
      - 4.4%
-     - 26.2%
+     - 36.1%
 
-The windows drawn by the default seed and seeds 2 to 4 together would cover 50.4% of the die. Only the default seed's
-run reached a verdict: drc PASS in top-signoff-6, with its 258,974 markers all in the 11 rules that stock blocks
-break too (``V5.M6.AUX.2`` 127,270, ``V4.M5.AUX.2`` 42,467, ``M4.S.5`` 21,814, ``V2.M3.AUX.2`` 20,535, ``M1.S.2``
+The windows drawn by the default seed and seeds 2 to 4 together would cover 50.4% of the die. Two runs reached a
+verdict, both drc PASS with every marker in the 11 rules that stock blocks break too: the default seed in
+top-signoff-6, with 258,974 markers, and seed 4 in top-drc-4 (``--only drc --seed 4``, 6,058 s at ``-j 6``), with
+270,292 in the same rules. No marker of any other rule was found, so there was nothing to fix in the layout scripts.
+The default seed's markers by rule (``V5.M6.AUX.2`` 127,270, ``V4.M5.AUX.2`` 42,467, ``M4.S.5`` 21,814, ``V2.M3.AUX.2`` 20,535, ``M1.S.2``
 14,493, ``LIG.S.4-5`` 14,380, ``M5.S.5`` 11,980, ``V7.M8.AUX.2`` 5,542 and three smaller ones). Runs with seeds 2
 and 3 were started beside the whole runs and stopped after an hour, since each window takes about three core minutes
 and a seed needs about 16 core hours; they had reached no verdict, so their markers are not judged here.
 
-The union that has been checked is 26.2% of the die, well short of the whole. Checking the rest of the die needs
-further seeds run to their verdict on a machine with the cores free.
+The union that has been checked to a verdict is 36.1% of the die (``runs/top-drc-coverage.png``, written by
+``scripts/drc_windows.py --checked --picture`` from the four runs' window files; blue is read). The partitions'
+interiors and the middle of each column are the least read. Checking the rest needs further seeds run to their
+verdict, at least two more to reach the four that closure asks for.

@@ -47,9 +47,9 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
   its 35 inputs, as its report lists them with their checksums, are unchanged at 5ee97e8, but it was not run again
   on that commit. CI ran in a clean clone of 5ee97e8 (35 steps passed) and rebuilt both final DEFs and the top's views
   byte for byte as signed off. The commits after 5ee97e8 change documents, run records and a report script only.
-- drc at the top reads 331 of the die's 1,653 windows, as the command draws them, about 26% of its area. Runs with
-  seeds 2, 3 and 4 were started and did not reach a verdict (`runs/top-drc-coverage.rst`), so most of the die has not
-  been checked against the layout rules.
+- drc at the top reads 331 of the die's 1,653 windows, as the command draws them, about 26% of its area. With a
+  second seed run to its verdict (top-drc-4, PASS) the die area checked is 36.1%; runs with seeds 2 and 3 were
+  stopped without one (`runs/top-drc-coverage.rst`). Most of the die has not been checked against the layout rules.
 - The top carries 16,984 hold buffers: 9,568 on core input ports, whose minimum input delay of 0 meets the derated
   clock, and 6,582 on scan inputs whose chain neighbour hangs from another clock gate. A scan order by clock gate cut
   them to 10,973 in a trial (top-trial-12) but is not in the signed-off layout (`runs/top-hold-buffers.rst`).
