@@ -57,3 +57,8 @@ It printed SIGNOFF PASS with 29 checks passed: die area 11,253 um2, 7,959 synthe
 hold +4.4 ps at FF, the figures of bank-signoff-6. Its 35 inputs, as its report lists them with their checksums (the
 partition's DEF, GDS and netlist, its SDC, RTL and testbench), are unchanged at commit 5ee97e8, the commit of the
 top's run top-signoff-6, and no file of the partition's flow or configuration changed in between.
+
+Run bank-release-1 (``signoff run signoff/l2_bank.toml --release -j 8``, commit c93775e, whose partition inputs equal
+those of 2eb3553 and 5ee97e8) applied the release bars and printed SIGNOFF PASS with 30 checks passed, the record
+check among them (every figure within 2% of ``runs/signoff.csv``), in 1,169 s. It is not the release of the design:
+the top's own release run was not made, and it would fail on the open mutant row.

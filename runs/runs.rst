@@ -390,3 +390,13 @@ an estimate.
      - not run
      - drc PASS
      - 331 windows; 270,292 markers, all in the 11 stock rules; checked die area with the default seed 36.1%
+   * - bank-release-1
+     - ``l2_bank``
+     - c93775e (partition inputs as 2eb3553)
+     - whole sign-off with ``--release``
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS under the release bars, 30 checks

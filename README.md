@@ -55,7 +55,9 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
   them to 10,973 in a trial (top-trial-12) but is not in the signed-off layout (`runs/top-hold-buffers.rst`).
 - The clock tree is the tree builder's own binary tree along the spine, not the trunk with a tap per bank row that
   the plan designs (`runs/top-clock-tree.rst`).
-- Release 1.0 (`make signoff` from a clean clone and `signoff run --release` at both levels) has not been made.
+- Release 1.0 (`make signoff` from a clean clone and `signoff run --release` at both levels) has not been made. The
+  partition alone passed its release bars (bank-release-1, SIGNOFF PASS); the top's release run would fail on the
+  open mutant row and was not run.
 - The top's flow ends with a hold touch-up stage after the ECO, which pads the paths within 3 ps of hold at one
   corner loaded at a time; on the current layout nothing was within 3 ps, so it changed nothing. CI does not gate on
   the clock tree stage's slack, which the ECO stages after it repair; it gates on the routed stages.
