@@ -57,15 +57,17 @@ check-power-sources: build/stronsay_l2/final.def
 
 # Every level from a clean checkout to GDS and its views, sign-off on each (one whole run at a time, the partition
 # first, since the top reads its report) and the project's own checks. Outside CI: it takes about five hours on
-# 15 cores, most of it in the top's sign-off.
-SIGNOFF_CORES ?= 4
+# 15 cores at SIGNOFF_CORES = 8, most of it in the top's sign-off. SIGNOFF_FLAGS = --record writes each run's
+# figures to runs/signoff.csv.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) place-l2_bank final-l2_bank views-l2_bank eq-l2_bank check-l2_bank
-	signoff run signoff/l2_bank.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/l2_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) place-stronsay_l2 final-stronsay_l2 views-stronsay_l2 eq-stronsay_l2 check-stronsay_l2 check-power-sources \
 	  check-views-stronsay_l2 check-pin-order
-	signoff run signoff/stronsay_l2.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/stronsay_l2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # the README's picture of the routed top, made from the top's final layout picture
