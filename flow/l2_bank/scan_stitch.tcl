@@ -5,6 +5,9 @@
 # of one clock only (gated branches count with their root). The flops of a clock are put in
 # one serpentine order over bands of rows and cut into runs whose lengths differ by one at
 # most. Since SDFH has only QN, every stage inverts.
+#
+# With SCAN_ORDER = gate the flops of a clock are put in groups by clock gate before the cut,
+# so that chain neighbours share the gate's own branch of the tree and its hold derate.
 
 set block [ord::get_db_block]
 
@@ -88,6 +91,68 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# clock gate above a clock net, through buffers and inverters; empty for none
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [clock_gate [$input getNet]] }
+  }
+  return ""
+}
+
+# points {x y item} in bands of the given height, west to east and back
+proc serpentine {points band} {
+  set keyed {}
+  foreach point $points {
+    lassign $point x y item
+    set row_band [expr {$y / $band}]
+    lappend keyed [list $row_band [expr {$row_band % 2 ? -$x : $x}] $item]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+proc flop_points {flops} {
+  lmap inst $flops { list {*}[centre $inst] $inst }
+}
+
+# Gates in serpentine order by the centre of their flops, each gate's flops in serpentine order
+# among themselves. A group is entered from its end nearer the flop before it.
+proc order_by_gate {flops band core_height} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_gate [[$inst findITerm CLK] getNet]] $inst
+  }
+
+  set centres {}
+  dict for {gate members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [centre $inst] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $gate]
+  }
+  set gate_band [expr {$core_height / int(ceil(sqrt([dict size $groups])))}]
+
+  set ordered {}
+  foreach gate [serpentine $centres $gate_band] {
+    set members [serpentine [flop_points [dict get $groups $gate]] $band]
+    if {[llength $ordered]} {
+      set exit [centre [lindex $ordered end]]
+      if {[distance $exit [centre [lindex $members end]]] < [distance $exit [centre [lindex $members 0]]]} {
+        set members [lreverse $members]
+      }
+    }
+    lappend ordered {*}$members
+  }
+  return $ordered
+}
+
 # scan flops by clock
 array unset ::clock_roots
 set by_clock [dict create]
@@ -97,20 +162,21 @@ foreach inst [$block getInsts] {
 }
 
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set core_height [[$block getCoreArea] dy]
+set order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "location"}]
+if {$order ni {location gate}} { utl::error FLW 935 "scan_stitch.tcl: SCAN_ORDER $order is neither location nor gate" }
 set chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 foreach {clock count} $::env(SCAN_CHAIN_CLOCKS) {
   if {![dict exists $by_clock $clock]} { utl::error FLW 931 "scan_stitch.tcl: no scan flop on $clock" }
   set flops [dict get $by_clock $clock]
   dict unset by_clock $clock
 
-  # serpentine order: bands of four rows, west to east and back
-  set keyed {}
-  foreach inst $flops {
-    lassign [centre $inst] x y
-    set row_band [expr {$y / $band}]
-    lappend keyed [list $row_band [expr {$row_band % 2 ? -$x : $x}] $inst]
+  # serpentine order: bands of four rows, west to east and back, by gate first if asked
+  if {$order eq "gate"} {
+    set ordered [order_by_gate $flops $band $core_height]
+  } else {
+    set ordered [serpentine [flop_points $flops] $band]
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
   # balanced runs
   set total [llength $ordered]

@@ -61,6 +61,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(STRONSAY_ROOT)/flow/l2_bank/scan_stitch
 export SCAN_CHAIN_CLOCKS = core_clk 15 fabric_clk 1
 export SCAN_FIRST_CHAIN = 32
 export SCAN_KEEP_OFF_CHAIN_END = *stage1_q*
+# The top's flops are stitched by clock gate first, so that chain neighbours share their gate's branch of the tree.
+export SCAN_ORDER = gate
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(STRONSAY_L2_FLOW)/regions.tcl
