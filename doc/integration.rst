@@ -6,15 +6,14 @@ of the partition ``l2_bank``. The chip places four of them. This page gives what
 reset, test and time the macro. The behaviour at the ports is specified in the interface (doc/interface.rst) and the
 design behind it in the specification (doc/plan.rst).
 
-The figures come from the layout of run top-route-11 (commit d3f9365, built again unchanged at 5ee97e8) and the
-sign-off runs on it, bank-signoff-7 for the partition and top-signoff-6 for the top, unless a row names another
-source. The top is not signed off yet. Its whole run ended SIGNOFF OPEN on the mutant check's tool row alone (README,
+The figures come from the layout of run top-route-12 (commit ccba0c7) and the sign-off runs on it, bank-signoff-8
+for the partition and top-signoff-7 for the top, unless a row names another source. The top is not signed off yet. Its whole run ended SIGNOFF OPEN on the mutant check's tool row alone (README,
 Targets and results).
 
 Outline and placement
 ---------------------
 
-The macro is 283.824 x 568.080 um (``build/stronsay_l2/final.def`` of top-route-11, and the ``SIZE`` of the abstract
+The macro is 283.824 x 568.080 um (``build/stronsay_l2/final.def`` of top-route-12, and the ``SIZE`` of the abstract
 from ``make views-stronsay_l2``). It is two columns of four partitions of 86.832 x 129.6 um with a spine of 110.16 um
 between them, and port strips of 21.6 um along the north and south edges. The partitions sit 2.16 um apart in y. The
 even banks (``u_bank0``, 2, 4, 6) are placed MY in the west column and the odd banks R0 in the east column, with
@@ -140,7 +139,7 @@ Supplies
 The chip connects to VDD and VSS on M9 and M8. Both are full-length straps of the macro's top-level grid
 (``flow/stronsay_l2/pdn.tcl``), and the abstract gives them as pins.
 
-.. list-table:: Supply pins in the abstract (``make views-stronsay_l2``, from the final DEF of top-route-11)
+.. list-table:: Supply pins in the abstract (``make views-stronsay_l2``, from the final DEF of top-route-12)
    :header-rows: 1
 
    * - Net
@@ -223,7 +222,7 @@ crosses between them with two-flop synchronizers and a four-phase handshake, so 
 clocks in the functional mode. While shifting, the tester drives both pins from one source with the same edges
 (``constraints/stronsay_l2/shift.sdc``).
 
-The core clock's tree starts at a root buffer at (141.6, 505.0) um, 63 um south of the pin. It is a binary tree of 14
+The core clock's tree starts at a root buffer at (129.6, 488.8) um, 79 um south of the pin. It is a binary tree of 13
 levels whose upper levels stand on the spine, with a leaf buffer of its own at each partition's clock pin
 (runs/top-clock-tree.rst, Structure). The tree is balanced to the partitions' own insertion delay, so their pins are
 tapped about 200 ps before the top's registers.
@@ -233,7 +232,7 @@ registers in the port strips. The chip's tree must therefore reach the macro's `
 registers by the mean at the top's registers. The timing views carry the same delay in their arcs, as they are written
 with propagated clocks and no source latency.
 
-.. list-table:: Insertion delay from the clock pin, min / mean / max (ps), top-route-11, ``make report-clock-levels``
+.. list-table:: Insertion delay from the clock pin, min / mean / max (ps), top-route-12, ``make report-clock-levels``
    :header-rows: 1
 
    * - Sinks
@@ -241,27 +240,27 @@ with propagated clocks and no source latency.
      - FF
      - TT
    * - ``core_clk``, top registers (19,205)
-     - 439.5 / 492.4 / 555.1
-     - 273.9 / 303.8 / 348.2
+     - 468.2 / 518.8 / 577.2
+     - 292.7 / 321.3 / 358.2
      - not measured
    * - ``core_clk``, flat, partition registers (16,960)
-     - 433.5 / 485.8 / 534.6
-     - 262.7 / 296.4 / 326.5
+     - 462.8 / 508.2 / 551.3
+     - 284.8 / 312.2 / 341.7
      - not measured
    * - ``core_clk``, flat, all registers (36,165)
-     - 433.5 / 489.3 / 555.1
-     - 262.7 / 300.3 / 348.2
+     - 462.8 / 513.8 / 577.2
+     - 284.8 / 317.1 / 358.2
      - not measured
    * - ``core_clk``, partition clock pins (8)
-     - 265.2 / 293.1 / 318.8
-     - 167.3 / 186.9 / 202.3
+     - 296.6 / 316.4 / 338.1
+     - 189.7 / 203.0 / 217.8
      - not measured
    * - ``fabric_clk``, top registers (80)
-     - 179.3 / 197.8 / 214.5
-     - 105.2 / 115.8 / 125.5
+     - 230.2 / 250.7 / 274.1
+     - 141.7 / 153.9 / 172.3
      - not measured
 
-The flat skew of all core-clock registers is 56.8 ps at SS and 48.6 ps at FF (runs/top-clock-tree.rst). The macro's
+The flat skew of all core-clock registers is 46.2 ps at SS and 33.9 ps at FF (runs/top-clock-tree.rst). The macro's
 own tree takes 62% at FF of its delay at SS, so a chip tree that scales differently will match at one corner only. We
 suggest balancing at SS and checking hold at FF. No figure was measured at TT, although a TT timing view is written.
 
@@ -303,7 +302,7 @@ Scan and test
 -------------
 
 Scan is full and has 48 chains, each on one clock. The lengths below are those that the scan check traced on the
-routed netlist of top-route-11 (``make check-scan-stronsay_l2``, which writes them to
+routed netlist of top-route-12 (``make check-scan-stronsay_l2``, which writes them to
 ``build/checks/stronsay_l2/scan/scan_glue.sv`` through ``checks/scan_chains.py``). The same check shifts 128 bits
 through every chain in simulation and reported "SCAN PASS stronsay_l2: 48 chains, 128 bits through each".
 
@@ -389,7 +388,7 @@ straight from the pins), which the top signed off flat in both modes (top-signof
 
 ``make check-views-stronsay_l2`` compares the abstract with the DEF and the GDS, and the SS and FF Liberty files with
 flat timing of 58 sample ports (the first, middle and last bit of each port group) within 10 ps. On the views of
-top-route-11 it passed, with the worst arc 5.6 ps off at SS and 2.7 ps at FF (``rsp_op[32]``). The TT Liberty is
+top-route-12 it passed, with the worst arc 6.6 ps off at SS and 4.0 ps at FF (``req_ready[8]``). The TT Liberty is
 not compared with anything. The setup and hold arcs hold the 5% cell derate of the functional SDC, but the
 clock-to-output and reset-to-output arcs do not (about 35 ps faster at SS without it), so the chip's constraints must
 apply the same derate to the macro's delay arcs. The check applies it before it compares them.
@@ -458,10 +457,10 @@ arrival of its clock at the top's registers, every input has a BUFx4 driver and 
 
 The minimum delay of 0 on the core inputs means that the cores must not change ``req_*`` or ``rsp_ready`` at the pins
 before the mean clock arrival at the macro's registers. No positive hold budget has been agreed with the cores, and
-the interface gives none. The macro pays for this in hold buffers. In top-route-11, 9,568 of its 16,984 hold buffers
-sit behind the top-level ports, nearly all on core inputs, and about 4,900 of them are needed on the routed layout at
-a minimum delay of 0. About 2,000 would be needed at 20 ps and about 800 at 30 ps (estimates in
-runs/top-hold-buffers.rst, from ``make report-hold-buffers``). On the outputs, the minimum of 0 means that the macro
+the interface gives none. The macro pays for this in hold buffers. In top-route-12, 9,723 of its 10,973 hold buffers
+sit behind the top-level ports, nearly all on core inputs. On the layout of top-route-11 about 4,900 of that
+class's 9,568 were estimated to be needed at a minimum delay of 0, about 2,000 at 20 ps and about 800 at 30 ps
+(runs/top-hold-buffers.rst, from ``make report-hold-buffers``); the estimate was not repeated on top-route-12. On the outputs, the minimum of 0 means that the macro
 holds each output until its mean clock arrival, and a core's capture register must need no more than that.
 
 Inside the top, each ``l2_bank`` pin has its own budget, counted from the mean clock arrival at the partition's
@@ -518,8 +517,8 @@ are set in ``constraints/l2_bank/func.sdc``.
 Every partition input has a minimum delay of 0, so the partition keeps the hold margin at its pins. The budgets as
 first set, the flat slack of each group and the budget slack are in the budget table (doc/budgets.rst, from
 ``make budget-table``), and every pin of every copy is in ``runs/crossing/crossing_report.txt`` and
-``runs/crossing/crossing_paths.csv`` (``make crossing-report`` on top-route-11). The flat design meets every crossing,
-with a setup WNS of +12.6 ps at SS and a hold WNS of +4.0 ps at FF (runs/crossing/flat-timing.rst).
+``runs/crossing/crossing_paths.csv`` (``make crossing-report`` on top-route-12). The flat design meets every crossing,
+with a setup WNS of +15.4 ps at SS and a hold WNS of +4.3 ps at FF (runs/crossing/flat-timing.rst).
 
 Known limits of the kit
 -----------------------

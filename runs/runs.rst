@@ -400,3 +400,23 @@ an estimate.
      - not read
      - 0
      - SIGNOFF PASS under the release bars, 30 checks
+   * - top-mutants-2
+     - ``stronsay_l2``
+     - d02bf1c
+     - ``--only mutants``, tried again at patience 16 on the same sign-off release (1.6d)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24 of 30 caught (bar 26), the same six survivors undecided; the tool row stays
+   * - top-route-12
+     - ``stronsay_l2``
+     - ccba0c7
+     - ``make final-stronsay_l2`` with the top's scan order by clock gate; the partition placed again, unchanged
+     - +11.8 (stage report); +15.4 (flat)
+     - 0
+     - +5.1 (FF, stage report); +4.3 (flat)
+     - not read
+     - 0
+     - 283.824 x 568.080 um; hold buffers 10,973 against 16,984 (runs/top-hold-buffers.rst)

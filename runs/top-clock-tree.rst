@@ -1,12 +1,13 @@
 Top clock tree by level
 =======================
 
-The clock tree of top-route-11 (``build/stronsay_l2/final.odb``, the layout of d3f9365), measured by
-``make report-clock-levels`` (``checks/clock_levels.tcl`` and ``checks/clock_levels.py``). Each corner is loaded
-in a session of its own. The top's registers and the partitions' clock pins are timed on the database with
-extracted wires and the partition's timing views. The flat figures take the partition's netlist and parasitics into
-every copy (``build/checks/crossing/final/``), as ``check-clock-flat`` does. Skew is the spread of the late
-arrivals, as in the project's clock check, and the mean is taken midway between early and late.
+The clock tree of top-route-12 (``build/stronsay_l2/final.odb``, the layout of ccba0c7, whose only change from
+top-route-11 is the scan order by clock gate), measured by ``make report-clock-levels`` (``checks/clock_levels.tcl``
+and ``checks/clock_levels.py``); the column for top-route-11 is the same report on the layout of d3f9365. Each
+corner is loaded in a session of its own. The top's registers and the partitions' clock pins are timed on the
+database with extracted wires and the partition's timing views. The flat figures take the partition's netlist and
+parasitics into every copy (``build/checks/crossing/final/``), as ``check-clock-flat`` does. Skew is the spread of
+the late arrivals, as in the project's clock check, and the mean is taken midway between early and late.
 
 Insertion delay
 ---------------
@@ -16,51 +17,69 @@ Insertion delay
 
    * - core_clk, min / mean / max, skew (ps)
      - top-route-11
+     - top-route-12
    * - top registers (19,205), SS
      - 439.5 / 492.4 / 555.1, 54.4
+     - 468.2 / 518.8 / 577.2, 43.6
    * - top registers, FF
      - 273.9 / 303.8 / 348.2, 37.5
+     - 292.7 / 321.3 / 358.2, 26.9
    * - partition clock pins (8), SS
      - 265.2 / 293.1 / 318.8, 20.0
+     - 296.6 / 316.4 / 338.1, 4.6
    * - partition clock pins, FF
      - 167.3 / 186.9 / 202.3, 13.5
+     - 189.7 / 203.0 / 217.8, 4.1
    * - flat, partition registers (16,960), SS
      - 433.5 / 485.8 / 534.6, 36.3
+     - 462.8 / 508.2 / 551.3, 20.4
    * - flat, partition registers, FF
      - 262.7 / 296.4 / 326.5, 26.9
+     - 284.8 / 312.2 / 341.7, 17.4
    * - flat, partition SRAMs (64), SS
      - 374.7 / 414.4 / 455.9, 32.3
+     - 404.1 / 436.7 / 472.7, 16.4
    * - flat, all registers (36,165), SS
      - 433.5 / 489.3 / 555.1, 56.8
+     - 462.8 / 513.8 / 577.2, 46.2
    * - flat, all registers, FF
      - 262.7 / 300.3 / 348.2, 48.6
+     - 284.8 / 317.1 / 358.2, 33.9
 
 .. list-table::
    :header-rows: 1
 
    * - fabric_clk, min / mean / max, skew (ps)
      - top-route-11
+     - top-route-12
    * - top registers (80), SS
      - 179.3 / 197.8 / 214.5, 8.5
+     - 230.2 / 250.7 / 274.1, 11.2
    * - top registers, FF
      - 105.2 / 115.8 / 125.5, 5.1
+     - 141.7 / 153.9 / 172.3, 10.8
 
 Inside each copy the registers spread over 16.4 ps at SS (13.7 ps at FF), the same in every copy, so the flat skew
-is the top's tree and the offsets of the copies.
+is the top's tree and the offsets of the copies. With the scan order by clock gate the tree builder was given a
+different placement (the chains pull each gate's flops together), and it built a tree with one level fewer whose
+eight partition pins now hang at the same level and spread over 4.6 ps at SS instead of 20.0 ps. The mean insertion
+rose by 26 ps at SS; the partitions' pins rose with it, so the balance between hub and bank registers held (flat
+hold +4.3 ps at FF, setup +15.4 ps at SS).
 
 Structure
 ---------
 
 The plan asks for a trunk from mid-north down the spine with a tap at each bank row. The tree builder made a binary
-tree instead, whose upper levels all stand on the spine. The root buffer is at (141.6, 505.0) um, near the pin. The
-next buffer is 116 um further south, at y = 388.9, and splits into a north branch at y = 316.0 and a south branch at
-y = 278.0. The north branch turns back up to two buffers at y = 421.5, which feed the rows at y = 482 and y = 350.
-Each partition's clock pin then has a leaf of its own (BUFx4, x8 or x12) at the partition's spine edge.
+tree instead, whose upper levels all stand on the spine; this is still so in top-route-12, and it stays open. The
+root buffer is at (129.6, 488.8) um, near the pin. The next buffer is 111 um further south, at y = 378.1, and
+splits into two branches at y = 253.1 and 287.7; level 4 spreads from y = 132.4 to 414.1, and from level 5 on the
+branches leave the spine for the bank rows. Each partition's clock pin has a leaf of its own at level 7 at the
+partition's spine edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - core_clk level, SS
+   * - core_clk level, SS, top-route-12
      - cells outside any gate
      - cells below gates
      - clock gates
@@ -70,100 +89,96 @@ Each partition's clock pin then has a leaf of its own (BUFx4, x8 or x12) at the 
      - 1 + 1
      - 0
      - 0
-     - 505.0, 388.9
-     - 55.1, 105.5
+     - 488.8, 378.1
+     - 67.8, 120.8
    * - 3
      - 2
      - 0
      - 0
-     - 278.0 to 316.0
-     - 159.7 to 162.4
+     - 253.1 to 287.7
+     - 183.6 to 186.6
    * - 4
      - 4
      - 0
      - 0
-     - 152.7 to 421.6
-     - 209.9 to 222.1
+     - 132.4 to 414.1
+     - 243.7 to 246.6
    * - 5 to 8
-     - 8, 16, 13, 27
+     - 8, 14, 10, 17
      - 0
      - 0
-     - 3.6 to 559.0
-     - 248.6 to 413.7
+     - 9.9 to 561.5
+     - 286.2 to 425.2
    * - 9 to 12
-     - 175
-     - 1,420
-     - 307
-     - 5.0 to 566.9
-     - 367.5 to 548.9
-   * - 13 to 14
-     - 44
-     - 118
-     - 35
-     - 320.6 to 365.4
-     - 491.4 to 534.3
+     - 309
+     - 1,295
+     - 335
+     - 2.8 to 562.0
+     - 421.4 to 572.9
+   * - 13
+     - 7
+     - 117
+     - 7
+     - 171.0 to 212.9
+     - 553.5 to 555.7
 
-The partitions' pins hang six buffers below the clock pin (``u_bank2`` seven). The core clock's 342 gates hang from
-leaves of the outer tree at levels 9 to 14, and each gate drives a tree of its own, two levels deep. Of the top
-registers' 492 ps of mean insertion at SS, about 430 ps is spent before the gates (their inputs at a median of 428 ps)
-and a median of 75 ps below them. The tree is balanced to the partitions' own insertion delay, which is why their
-pins are tapped about 200 ps before the top's registers.
+The core clock's 342 gates hang from leaves of the outer tree at levels 9 to 13, and each gate drives a tree of its
+own. The tree is balanced to the partitions' own insertion delay, which is why their pins are tapped about 200 ps
+before the top's registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition clock pin
+   * - Partition clock pin, top-route-12
      - SS early / late (ps)
      - FF late (ps)
-     - Branch below the level-2 buffer
+     - Branch below the root
      - Path from the root (um)
-   * - ``u_bank3``
-     - 265.2 / 298.8
-     - 188.8
-     - 2_1_0, 3_3_0, 4_6__f
-     - 439
-   * - ``u_bank0``
-     - 271.2 / 305.6
-     - 193.4
-     - 2_1_0, 3_2_0, 4_4__f
-     - 417
-   * - ``u_bank7``
-     - 275.3 / 310.2
-     - 198.0
-     - 2_0_0, 3_1_0, 4_2__f
-     - 506
-   * - ``u_bank6``
-     - 276.7 / 311.7
-     - 200.8
-     - 2_0_0, 3_0_0, 4_1__f
-     - 474
-   * - ``u_bank1``
-     - 277.5 / 312.7
-     - 199.7
-     - 2_1_0, 3_2_0, 4_5__f
-     - 453
    * - ``u_bank4``
-     - 278.0 / 312.9
-     - 201.3
-     - 2_0_0, 3_1_0, 4_3__f
-     - 491
-   * - ``u_bank5``
-     - 278.9 / 314.0
-     - 202.3
-     - 2_0_0, 3_1_0, 4_3__f
-     - 500
+     - 296.6 / 333.6
+     - 213.6
+     - 1_0_0, 2_1_0, 3_2_0, 4_4__f
+     - 493
+   * - ``u_bank0``
+     - 296.9 / 334.2
+     - 214.0
+     - 1_0_0, 2_0_0, 3_0_0, 4_1__f
+     - 450
    * - ``u_bank2``
-     - 282.5 / 318.8
-     - 200.5
-     - 2_1_0, 3_3_0, 4_7_0, 5_8__f
-     - 425
+     - 297.1 / 334.3
+     - 214.8
+     - 1_0_0, 2_0_0, 3_1_0, 4_3__f
+     - 460
+   * - ``u_bank6``
+     - 297.2 / 334.4
+     - 214.4
+     - 1_0_0, 2_1_0, 3_3_0, 4_6__f
+     - 500
+   * - ``u_bank3``
+     - 297.4 / 334.5
+     - 214.8
+     - 1_0_0, 2_0_0, 3_1_0, 4_2__f
+     - 478
+   * - ``u_bank5``
+     - 297.8 / 335.2
+     - 215.3
+     - 1_0_0, 2_1_0, 3_2_0, 4_5__f
+     - 511
+   * - ``u_bank7``
+     - 298.7 / 336.1
+     - 215.8
+     - 1_0_0, 2_1_0, 3_3_0, 4_7__f
+     - 519
+   * - ``u_bank1``
+     - 300.4 / 338.1
+     - 217.8
+     - 1_0_0, 2_0_0, 3_0_0, 4_0__f
+     - 475
 
-The 54 ps that the pins are said to span runs from the earliest early arrival (``u_bank3``, 265.2 ps) to the latest
-late one (``u_bank2``, 318.8 ps) and holds the derates. Late against late the pins span 20.0 ps at SS and 13.5 ps at
-FF. The order does not follow the distance from the root: ``u_bank7`` has the longest path and stands in the middle.
-It follows the cells on the path instead. ``u_bank2`` passes one more buffer (a BUFx8 at level 5, then a BUFx12)
-and is last at SS, and ``u_bank3`` leaves the same level-4 buffer (``3_3_0``) by the other branch and is first at
-both corners.
+In top-route-11 the pins spanned 54 ps from the earliest early arrival to the latest late one, 20.0 ps late against
+late, because one pin (``u_bank2``) passed one more buffer than the rest. In top-route-12 every pin is at level 7
+and they span 41.5 ps early to late, 4.6 ps late against late (the rest is the derate). The order still does not
+follow the path length.
 
 The tree from top-route-9 to 10
 -------------------------------

@@ -268,3 +268,50 @@ stitch script is also a place-stage input of the partition, adopting it rebuilds
 order is meant to stay as it is, which a rebuild must confirm. The rise of class (c) by 153 buffers and of class (e)
 by 155 was not looked into. Class (e), the core ports, keeps 9,723 buffers either way, since it follows from a
 minimum input delay of 0 against the derated clock; only a hold budget agreed with the cores would reduce it.
+
+Adopted: top-route-12
+---------------------
+
+Commit ccba0c7 sets the order by clock gate for the top (``SCAN_ORDER = gate`` in ``flow/stronsay_l2/config.mk``;
+the partition keeps the order by location). ``make final-stronsay_l2`` then rebuilt the top from its floorplan as
+top-route-12. The partition was placed again, since the stitch script is one of its place-stage inputs, and its
+placed database, final DEF, abstract and three timing views came out byte for byte as before, so nothing after its
+placement was redone. The top's result equals the trial's to the last figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers, ends / buffers
+     - top-route-11 (before)
+     - top-route-12 (after)
+   * - inserted by the clock tree stage's repair
+     - 16,509
+     - 10,868
+   * - added by the ECO's rounds
+     - 475
+     - 105
+   * - (a) scan neighbour
+     - 5,427 / 6,582
+     - 195 / 265
+   * - (c) functional, inside the top
+     - 923 / 770
+     - 608 / 923
+   * - (d) partition pin
+     - 74 / 64
+     - 120 / 62
+   * - (e) top-level port
+     - 2,126 / 9,568
+     - 2,358 / 9,723
+   * - all, on the final database
+     - 8,550 / 16,984
+     - 3,281 / 10,973
+
+Stage reports: setup +11.8 ps at SS and hold +5.1 ps at FF after the ECO (top-route-11: +12.6 and +4.0). Flat
+timing on this layout (``make check-flat``): setup +15.4 ps at SS and hold +4.3 ps at FF in the functional mode,
++81.2 ps and +4.3 ps in the shift mode, no violation. The scan flush (``make checks``: 48 chains, 128 bits through
+each) and the reset checks pass on it. Of the 19,269 neighbour pairs, 196 are padded (97 of them under different
+gates).
+
+Still open: class (e), 9,723 buffers on the core input ports, follows from the minimum input delay of 0 against the
+derated clock and needs a hold budget agreed with the cores (``doc/interface.rst`` gives none). Class (c) rose by
+153 buffers and (e) by 155 with the new placement; that was not looked into.

@@ -6,12 +6,13 @@ copies of ``l2_bank``. It used to time the functional mode only, so the scan cha
 timed across the boundary. ``make check-flat`` now times both modes at SS and FF, one corner a session, and beside
 each session it times the partition alone with its own SDC of the mode on the same netlist and parasitics, as its
 sign-off does. ``make check-crossing`` and ``make crossing-report`` read the same sessions. The figures below are
-from the final databases of both levels that ``runs/crossing/crossing_report.txt`` names, read with the flow's timer.
+from the final databases of both levels that ``runs/crossing/crossing_report.txt`` names (top-route-12, commit
+ccba0c7), read with the flow's timer, unless a run is named.
 
 Results
 -------
 
-.. list-table:: Whole design, ps
+.. list-table:: Whole design, top-route-12 (commit ccba0c7), ps
    :header-rows: 1
 
    * - Mode, corner
@@ -21,29 +22,33 @@ Results
      - Worst setup path
      - Worst hold path
    * - func, SS
-     - +12.6 / 0
-     - +10.2 / 0
+     - +15.4 / 0
+     - +16.7 / 0
      - 0 / 0
-     - ``core_rst_n`` to ``req_ready[9]``
-     - hub grant register to a hub queue entry's scan input
+     - ``core_rst_n`` to ``req_ready[12]``
+     - hub grant register to another arbiter's grant register, at its scan input
    * - func, FF
-     - +179.8 / 0
-     - +4.0 / 0
+     - +180.3 / 0
+     - +4.3 / 0
      - 0 / 0
-     - ``core_rst_n`` to ``req_ready[15]``
-     - hub queue 10, back entry to front entry
+     - ``core_rst_n`` to ``rsp_valid[15]``
+     - ``req_addr[509]`` to port 15's request register
    * - shift, SS
-     - +148.1 / 0
-     - +10.2 / 0
+     - +81.2 / 0
+     - +16.7 / 0
      - 0 / 0
-     - AHB command register to ``count_req_q[28]``, across the clocks
+     - AHB command register to ``count_reject_q[29]``, across the clocks
      - as in func at SS
    * - shift, FF
-     - +449.9 / 0
-     - +4.0 / 0
+     - +416.1 / 0
+     - +4.3 / 0
      - 0 / 0
-     - AHB command register to ``count_amo_q[31]``
+     - as at SS
      - as in func at FF
+
+The layout of top-route-11 (commit d3f9365, the scan order by location) read +12.6 ps of setup at SS and +4.0 ps of
+hold at FF in the functional mode, and +148.1 ps of setup at SS in the shift mode. The shift mode's worst path is a
+register block path that crosses from ``fabric_clk`` to ``core_clk``, not a scan path.
 
 Each of the four flat sessions took 16 to 19 s and up to 1.5 GB on four threads, and each partition session under
 2 s. The whole of ``make -j2 check-flat`` took 46 s, and 75 s one session at a time.
@@ -54,8 +59,8 @@ What flat timing reads that sign-off does not
 Sign-off times the top with the partition as its Liberty view, and the partition alone against its port budgets.
 Flat timing reads the real clock and the real arrivals on both sides of every pin.
 
-The clock reaches each copy's registers about 300 ps later than it reaches the partition alone: the mean late
-arrival at SS is 508 to 528 ps across the copies against 217.7 ps alone (307 to 320 ps against 122.2 ps at FF). The
+The clock reaches each copy's registers about 320 ps later than it reaches the partition alone: the mean late
+arrival at SS is 541 to 545 ps across the copies against 217.7 ps alone (332 to 335 ps against 122.2 ps at FF). The
 top's tree is common to both ends of a path inside a copy, and the timer removes its pessimism, so the worst path
 between a copy's own registers reads exactly what the partition alone reads, in every copy and both orientations:
 +16.8 ps setup at SS (an SRAM read into the result register) and +6.6 ps hold at FF. Every copy takes the same SPEF,
@@ -63,19 +68,19 @@ so the mirrored copies have the same parasitics inside as the others.
 
 At the pins the two views differ. The partition alone meets its budgets with +18.2 ps of setup at SS (``rsp_op``)
 and +4.6 ps of hold at FF (``rsp_credit``). Flat timing puts the worst crossing paths elsewhere: +15.4 ps of setup
-at ``u_bank0/req_word[0]`` and +4.9 ps of hold at ``u_bank5/rsp_data[7]``. The request inputs arrive later than
-their budgets allow, by up to 96.5 ps on ``req_wdata`` and 108.2 ps on ``core_rst_n`` (700 input pins in all), and
-close on the time that the partition leaves unused inside, +97.6 ps on ``req_wdata`` alone. Neither level's sign-off
-sees such an overrun, since each passes with its own side. Every output arrives within its budget, by 25.9 ps at the
-least for setup and 30.1 ps for hold.
+at ``u_bank6/req_wdata[18]`` and +5.4 ps of hold at ``u_bank4/rsp_data[3]``. The request inputs arrive later than
+their budgets allow, by up to 102.2 ps on ``req_wdata``, 90.7 ps on ``req_word`` and 23.8 ps on ``core_rst_n`` (693
+input pins in all), and close on the time that the partition leaves unused inside, +97.6 ps on ``req_wdata`` alone. Neither level's sign-off
+sees such an overrun, since each passes with its own side. Every output arrives within its budget, by 26.3 ps at the
+least for setup and 30.3 ps for hold.
 
-The hold margin at the pins depends on the copy and not on the orientation: +4.9 ps in ``u_bank5`` and +5.1 ps in
-``u_bank3``, against +19.2 to +42.4 ps in the other six.
+The hold margin at the pins depends on the copy and not on the orientation: +5.4 ps in ``u_bank4``, +5.8 ps in
+``u_bank5`` and +6.2 ps in ``u_bank3``, against +25.9 to +54.8 ps in the other five.
 
 In the shift mode each of the 32 chains of the copies starts at one of the top's ``scan_in`` ports and ends at a
 ``scan_out`` port. No chain runs from one copy into another, so the chains cross a boundary only between the top's
-ports and one copy. Those paths are timed for the first time: ``scan_in`` +3,175.5 ps setup at SS and +35.4 ps hold
-at FF, ``scan_out`` +3,181.6 ps and +81.8 ps. The partition alone reads +5.2 ps of hold at ``scan_in``. Hold in the
+ports and one copy. Those paths are timed for the first time: ``scan_in`` +3,183.5 ps setup at SS and +25.9 ps hold
+at FF, ``scan_out`` +3,154.3 ps and +92.7 ps (top-route-12). The partition alone reads +5.2 ps of hold at ``scan_in``. Hold in the
 shift mode is otherwise the functional mode's, because the flops' data pins keep their hold checks with ``scan_en``
 at 1.
 
