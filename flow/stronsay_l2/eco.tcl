@@ -109,4 +109,57 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   reroute_changed $before "round$round"
 }
 
+# Slew on the last round's extracted wires. No stage before this one repairs design rules on routed wires
+# (SKIP_INCREMENTAL_REPAIR), and the flow's own design repair there buffered 8,823 nets in a trial, most of them
+# for no limit. The whole sign-off of top-route-12 found 10 pins over the library's limit of 320 ps at SS, up to
+# 432 ps, on eight nets: an INVxp33 that drives 52 um to a clock gate's enable, 160 to 170 um wires from rebuffer
+# cells of the placement's repair to single loads, and the inverted test_mode. Each net over the limit at either
+# corner gets one repeater midway between its driver and the centre of its loads, which halves the wire that each
+# side drives. Nets of the clock tree are left to the tree.
+set slew_rounds 2
+for {set round 1} {$round <= $slew_rounds} {incr round} {
+  # test_mode is held at 0 by case analysis, which leaves its nets without a slew here; sign-off reads them
+  # (the inverted test_mode, from an INVx1 to seven gates, 336 ps at SS)
+  unset_case_analysis [get_ports test_mode]
+  report_check_types -max_slew -violators > $reports/eco_slew_round$round.rpt
+  set_case_analysis 0 [get_ports test_mode]
+  set nets [dict create]
+  set file [open $reports/eco_slew_round$round.rpt]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    if {[llength $net]} { dict set nets [get_full_name $net] 1 }
+  }
+  close $file
+  if {![dict size $nets]} break
+  set before [start_edit]
+  set repeaters 0
+  dict for {name _} $nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} continue
+    set driver_xy {}
+    set loads {}
+    set load_x 0
+    set load_y 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver_xy [list $x $y]
+      } else {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        incr load_x $x
+        incr load_y $y
+      }
+    }
+    if {![llength $driver_xy] || ![llength $loads]} continue
+    set x [expr {([lindex $driver_xy 0] + $load_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {([lindex $driver_xy 1] + $load_y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $loads] -location [list $x $y] \
+      -buffer_name slew_rep -net_name slew_rep
+    incr repeaters
+  }
+  utl::info FLW 954 "eco.tcl: slew round $round, [dict size $nets] nets over the limit, $repeaters repeaters"
+  reroute_changed $before "slew$round"
+}
+
 write_db $::env(RESULTS_DIR)/5_eco.odb

@@ -1,7 +1,16 @@
 # Steps that the ECO and the hold touch-up on the routed stronsay_l2 share: extraction, the slack log, and the
 # incremental edit that lays the wires of changed nets again. The caller sets ::spef and ::reports.
 
+# Resistance of each cut layer, in ohms: the figures of the platform's RC settings for estimates (setRC.tcl,
+# given there in kilohms). The extraction takes a cut's resistance from the technology, which has none, so without
+# them every via counted as a short: nets of 170 um through via stacks read under the slew limit here and 354 ps at
+# sign-off, which sets the same figures (top-signoff-7).
+set ::cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 proc extract {} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::spef
