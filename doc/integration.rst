@@ -7,8 +7,12 @@ reset, test and time the macro. The behaviour at the ports is specified in the i
 design behind it in the specification (doc/plan.rst).
 
 The figures come from the layout of run top-route-12 (commit ccba0c7) and the sign-off runs on it, bank-signoff-8
-for the partition and top-signoff-7 for the top, unless a row names another source. The top is not signed off yet. Its whole run ended SIGNOFF OPEN on the mutant check's tool row alone (README,
-Targets and results).
+for the partition and top-signoff-7 for the top, unless a row names another source. The layout that the views now
+describe, top-route-13 (commit ceab679), differs from it by the ECO's slew step, 15 repeaters and about 30 nets laid
+again: its views passed the same view check (worst arc 6.6 ps at SS, 4.0 ps at FF), and its flat timing and crossing
+report are in runs/crossing/. The top is not signed off yet. Its last whole run (top-signoff-7) failed on slew at
+10 pins, which the ECO's slew step now repairs, and stands open on the mutant check's tool row (README, Targets and
+results).
 
 Outline and placement
 ---------------------
@@ -517,8 +521,8 @@ are set in ``constraints/l2_bank/func.sdc``.
 Every partition input has a minimum delay of 0, so the partition keeps the hold margin at its pins. The budgets as
 first set, the flat slack of each group and the budget slack are in the budget table (doc/budgets.rst, from
 ``make budget-table``), and every pin of every copy is in ``runs/crossing/crossing_report.txt`` and
-``runs/crossing/crossing_paths.csv`` (``make crossing-report`` on top-route-12). The flat design meets every crossing,
-with a setup WNS of +15.4 ps at SS and a hold WNS of +4.3 ps at FF (runs/crossing/flat-timing.rst).
+``runs/crossing/crossing_paths.csv`` (``make crossing-report`` on top-route-13). The flat design meets every crossing,
+with a setup WNS of +15.1 ps at SS and a hold WNS of +4.5 ps at FF (runs/crossing/flat-timing.rst).
 
 Known limits of the kit
 -----------------------

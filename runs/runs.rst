@@ -420,3 +420,84 @@ an estimate.
      - not read
      - 0
      - 283.824 x 568.080 um; hold buffers 10,973 against 16,984 (runs/top-hold-buffers.rst)
+   * - bank-signoff-8
+     - ``l2_bank``
+     - 3cfba8f
+     - whole sign-off (``-j 8 --record``); the partition placed again with the new stitch script, unchanged
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS, 29 checks; die 11,253 um2; 7,959 synthesized cells
+   * - top-signoff-7
+     - ``stronsay_l2``
+     - 3cfba8f, top-route-12 layout
+     - whole sign-off in every mode (``-j 8 --record``), with the partition of bank-signoff-8
+     - +9.9
+     - 0
+     - +4.7
+     - not read
+     - 0 (sign-off routing check)
+     - SIGNOFF FAIL: electrical (slew, 10 pins over 320 ps at SS, up to 432 ps) and the mutants tool row; 29 passed;
+       IR 1.53% VDD, 1.58% VSS; 495.1 mW
+   * - top-drc-5
+     - ``stronsay_l2``
+     - 3cfba8f configuration, top-route-12 layout
+     - ``--only drc --seed 2 -j 4``
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 238,800 markers in 12 stock rules; die area read with the default seed 36.8%
+   * - top-drc-6
+     - ``stronsay_l2``
+     - 3cfba8f configuration, top-route-12 layout
+     - ``--only drc --seed 3 -j 4``, stopped after 23 windows for the slew fix
+     - not run
+     - not run
+     - not run
+     - not run
+     - no verdict
+     - not counted
+   * - top-trial-13
+     - ``stronsay_l2``
+     - f139b01 with the flow's design repair at the end of the ECO, not committed
+     - ECO in a scratch work tree, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 1,091 slew misses at a 10% margin; 9,489 buffers on 8,823 nets and 7,338 cells resized, so it was stopped
+   * - top-route-13
+     - ``stronsay_l2``
+     - ceab679 (views at 147ca88)
+     - ``make final-stronsay_l2`` with the vias' resistance in the flow's extraction and the ECO's slew step
+     - +11.9 (stage report); +15.1 (flat)
+     - 0
+     - +5.1 (FF, stage report); +4.5 (flat)
+     - not read
+     - 0
+     - 15 slew repeaters, 32 nets laid again; the same final DEF in CI's clean clone
+   * - top-eco-1
+     - ``stronsay_l2``
+     - f139b01 with the vias' resistance and the slew step but without the ``test_mode`` release, not committed
+     - ``--only`` the checks an ECO touches (clocks left out), on a scratch build
+     - +9.9
+     - 0
+     - +4.7
+     - not read
+     - not run
+     - electrical failed on one pin (the inverted ``test_mode``, 336 ps at SS); the rest passed
+   * - top-eco-2
+     - ``stronsay_l2``
+     - 147ca88, top-route-13 layout
+     - ``--only electrical, slack, corners, parasitics, clocks, routing, lvs, rebuilt, placement, structure, equiv``
+     - +9.9
+     - 0
+     - +4.7
+     - not read
+     - 0 (sign-off routing check)
+     - 10 checks passed, electrical 13 of 13; clocks stopped without a verdict

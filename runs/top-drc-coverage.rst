@@ -50,3 +50,36 @@ The union that has been checked to a verdict is 36.1% of the die (``runs/top-drc
 ``scripts/drc_windows.py --checked --picture`` from the four runs' window files; blue is read). The partitions'
 interiors and the middle of each column are the least read. Checking the rest needs further seeds run to their
 verdict, at least two more to reach the four that closure asks for.
+
+Layout of top-route-12
+----------------------
+
+The scan order by clock gate (commit ccba0c7) changed the top's layout, so the runs above read top-route-11 only.
+On top-route-12 two seeds were run to a verdict, and seed 3 was started and stopped after 23 windows to leave the
+cores to the whole run and the slew fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows checked
+     - Die area read
+     - Union read
+   * - top-signoff-7 (commit 3cfba8f)
+     - default
+     - 331 of 331
+     - 25.8%
+     - 25.8%
+   * - top-drc-5 (``--only drc --seed 2 -j 4``, 7,899 s beside the whole run)
+     - 2
+     - 331 of 331
+     - 25.5%
+     - 36.8%
+
+Both passed, with 234,300 and 238,800 markers in the rules that stock blocks break too (11 rules and 12; the
+twelfth is also one of the deck's stock rules, which sign-off does not judge). No other rule was hit. The map of
+the union is ``runs/top-drc-coverage-12.png`` (``scripts/drc_windows.py --checked --picture``). Over the two layouts
+four seeds have now reached a verdict (default, 2 and 4, the default on both), but on no single layout more than
+two, and 63% of the die area of top-route-12 has not been read. The slew fix that followed (top-route-13) changes
+the wiring of about 20 nets, which no drc run has read yet.

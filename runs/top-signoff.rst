@@ -190,3 +190,55 @@ CI ran in a clean clone of the same commit (35 steps passed, none failed, about 
 committed files gave both final DEFs, the top's LEF and Liberty and the views' manifest byte for byte as the build
 that was signed off. ``make checks`` on the same build passed every check (SLVT 2.2% and 13.9%, 48 chains flushed,
 flat timing clean in both modes, 3,216 crossing rows, XCHECK PASS in both runs).
+
+Run top-signoff-7
+-----------------
+
+The whole run (``-j 8 --record``, 11,772 s) at commit 3cfba8f, on the layout of top-route-12 (the scan order by
+clock gate) and the partition of bank-signoff-8, which passed on the same commit. Its printout is excerpted in
+``runs/stronsay_l2-signoff-7.txt``.
+
+- Verdict SIGNOFF FAIL: 29 checks passed, electrical failed, and the mutant check stays open on its ``tool:`` row.
+- electrical failed on slew: 10 pins over the library's 320 ps at SS (5 at TT and FF), on eight nets. The worst is
+  the enable of a clock gate in bank arbiter 5, 432 ps, driven over 52 um by an INVxp33; five are single loads
+  160 to 170 um from a rebuffer cell of the placement's repair (up to 354 ps); one is the inverted ``test_mode``
+  (336 ps at ``_4936_/B1``). top-route-11 had none over the limit.
+- slack 36 of 36: setup +9.9 ps at SS, hold +4.7 ps at FF (top-signoff-6: +13.4 and +4.4).
+- ir 1.53% on VDD (10.7 mV) and 1.58% on VSS (11.1 mV); power 495.1 mW; cell area 16,818 um2 (17,079 before).
+- drc passed on the default seed's 331 windows: 234,300 markers in the 11 stock rules.
+- rebuilt, levels (against bank-signoff-8), faults 3 of 3, goals and every other check passed.
+
+Cause. The flow's extraction left every via without resistance: the extraction takes a cut's resistance from the
+technology, which holds none, while sign-off sets the platform's figures (17.2 ohm on V1 to V3 down to 6.3 ohm on
+V8 and V9) before it extracts. Read with sign-off's parasitics, the flow's timer finds the same pins over the limit;
+with its own it found none. The net of the inverted ``test_mode`` is also invisible to the flow's timer, since its
+SDC holds ``test_mode`` by case analysis. No stage repairs design rules on routed wires (``SKIP_INCREMENTAL_REPAIR``),
+and the flow's own repair on the ECO's wires, tried once, buffered 8,823 nets and resized 7,338 cells for 1,091
+misses at a 10% margin, mostly for sharper edges that no limit asks for; that trial was stopped.
+
+Fix. ``flow/stronsay_l2/eco_steps.tcl`` sets the cut resistances before each extraction, and the ECO ends with a
+slew step (``flow/stronsay_l2/eco.tcl``): each net over the limit at either corner, with ``test_mode`` released for
+the check, gets one repeater midway between its driver and the centre of its loads, and its wires are laid again.
+
+Run top-route-13 and the partial run top-eco-2
+----------------------------------------------
+
+``make final-stronsay_l2`` with the fix, in a scratch work tree at commit ceab679 (CI's clean clone of 147ca88 then
+gave the same final DEF byte for byte). The ECO's slew step found 15 nets over the limit with the vias' resistance
+and ``test_mode`` released, placed 15 repeaters (BUFx12f) and laid 32 nets again; a second look found none. The
+timing rounds before it read exactly what they read without the vias' resistance. Stage reports after the touch-up:
+setup +11.9 ps at SS, hold +5.1 ps at FF. Flat timing: setup +15.1 ps at SS and hold +4.5 ps at FF, both modes clean.
+
+Sign-off was then run on that layout for the checks that an ECO touches (``--only electrical, slack, corners,
+parasitics, clocks, routing, lvs, rebuilt, placement, structure, equiv``, ``-j 6``), as top-eco-2:
+
+- electrical 13 of 13 passed: no pin over a slew, capacitance or fanout limit in either mode at any corner.
+- slack 36 of 36, corners, parasitics, lvs, rebuilt (the views of top-route-13), placement, structure and equiv
+  passed.
+- routing passed (6 of 6). The clocks check had not reported after 55 minutes and was stopped without a verdict.
+- Slack equals top-signoff-7's: setup +9.9 ps at SS, hold +4.7 ps at FF (+93.4 ps setup at SS in the shift mode).
+
+An earlier partial run on the same flow without the ``test_mode`` release (top-eco-1) left one pin over, the
+inverted ``test_mode`` at ``_4936_/B1`` (336 ps at SS), which led to that part of the step. Not run on top-route-13:
+drc, ir, power, gatesim, bench and the project checks of the whole run, which no part of the ECO should move but
+which only a whole run settles.
