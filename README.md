@@ -11,48 +11,58 @@ mirrored pairs around the spine.
 <img src="doc/images/stronsay_l2_final.png" width="200" alt="routed top level: signal wiring on M2 to M7 over the eight partitions">
 <img src="doc/images/l2_bank_final.png" width="150" alt="routed partition l2_bank">
 
-The design is **not signed off**. The partition `l2_bank` passes sign-off (bank-signoff-7). The top level's whole
-sign-off run (top-signoff-6, commit 5ee97e8) passed 30 checks and stands open on the mutant check alone: its six
-survivors stay undecided because the check's own proofs stop at a fixed CPU limit, and the project proves them
-equivalent mutants (`make mutant-proofs`). That item is a `tool:` row in `signoff/pending`. The hand-off views of the
-top, the pin order, the crossing report and the integration notes are in place; release 1.0 has not been made.
+The design is **not signed off**. The partition `l2_bank` passes sign-off (bank-signoff-8, commit 3cfba8f). The
+top level's last whole sign-off run (top-signoff-7, same commit, layout top-route-12) passed 29 checks, failed on
+slew at 10 pins, and stands open on the mutant check's `tool:` row in `signoff/pending` (its six survivors stay
+undecided because the check's own proofs stop at a fixed CPU limit; `make mutant-proofs` proves them equivalent).
+The slew misses came from the flow's extraction, which gave vias no resistance; the ECO now extracts them as
+sign-off does and puts a repeater on each net over the limit (top-route-13, commit ceab679). On that layout the
+checks that the fix touches were run alone (top-eco-2: electrical, slack, routing, lvs, rebuilt and five more
+passed; setup +9.9 ps SS, hold +4.7 ps FF), but no whole run has been made on it. The hand-off views of the top,
+the pin order, the crossing report and the integration notes are in place; release 1.0 has not been made.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-7, 2eb3553 |
-| Core clock at SS, top | 833 ps | setup +13.4 ps SS, hold +4.4 ps FF, routed, functional and shift modes | top-signoff-6, 5ee97e8 |
-| Flat timing, SS and FF, both modes | no setup or hold violation | none: setup +12.6 ps (func) and +148.1 ps (shift) at SS, hold +4.0 ps at FF in both | make check-flat on top-route-11, 5ee97e8 |
-| Crossing paths beside their budgets | every crossing listed | 3,216 rows, all met; 700 input pins overrun the top's share of their budget (up to 96.5 ps) on margin the partition leaves | `runs/crossing/`, top-route-11 |
-| Partition budgets | revised once from flat timing | revised by group, table in `doc/budgets.rst` | top-route-6, 7a4f6d9; slack now top-route-11 |
-| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-6 bench, 5ee97e8 |
-| Same-address atomic spacing | 1 cycle | 1 | top-signoff-6 bench, 5ee97e8 |
-| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | top-signoff-6 bench, 5ee97e8 |
-| SLVT share | at most 28% of cells | 2.2% partition, 13.9% top (both routed) | make checks on top-route-11, 5ee97e8 |
-| Partition outline | aspect 1 to 1.5, 66% at the start, at most 11,254 um2 | 86.832 x 129.6 um (11,253 um2), aspect 1.49, 65.9% | bank-signoff-7; make checks, 5ee97e8 |
-| Channels between partitions | at most 8 um | 2.16 um | make checks on top-route-11, 5ee97e8 |
-| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.67% VSS from the bump array | bank-signoff-7; top-signoff-6, 5ee97e8 |
-| Top's own logic | at most 72,000 cells | 66,858 synthesized | top-signoff-6, 5ee97e8 |
-| Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-7, 2eb3553 |
-| Coverage | 90% of lines and branches | met at both levels (sign-off's coverage check, in CI) | bank-signoff-7, top-signoff-6 |
-| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` OPEN on the mutant check's tool row | bank-signoff-7, top-signoff-6 |
+| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-8, 3cfba8f |
+| Core clock at SS, top | 833 ps | setup +9.9 ps SS, hold +4.7 ps FF, routed, functional and shift modes | top-signoff-7, 3cfba8f (top-route-12) |
+| Slew, capacitance, fanout at the top | Liberty's limits (320 ps slew) | 10 pins over at SS in top-signoff-7, up to 432 ps; none after the ECO's slew step | top-signoff-7, 3cfba8f; top-eco-2 (partial), ceab679 |
+| Flat timing, SS and FF, both modes | no setup or hold violation | none: setup +15.1 ps (func) and +81.2 ps (shift) at SS, hold +4.5 ps at FF in both | make check-flat on top-route-13, 147ca88 |
+| Crossing paths beside their budgets | every crossing listed | 3,216 rows, all met; 692 input pins overrun the top's share of their budget (up to 102.3 ps) on margin the partition leaves | `runs/crossing/`, top-route-13, 147ca88 |
+| Partition budgets | revised once from flat timing | revised by group, table in `doc/budgets.rst` | top-route-6, 7a4f6d9; slack now top-route-13 |
+| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-7 bench, 3cfba8f |
+| Same-address atomic spacing | 1 cycle | 1 | top-signoff-7 bench, 3cfba8f |
+| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | top-signoff-7 bench, 3cfba8f |
+| SLVT share | at most 28% of cells | 2.2% partition, 14.1% top (both routed) | make checks on top-route-13, 147ca88 |
+| Partition outline | aspect 1 to 1.5, 66% at the start, at most 11,254 um2 | 86.832 x 129.6 um (11,253 um2), aspect 1.49, 65.9% | bank-signoff-8; make checks, 147ca88 |
+| Channels between partitions | at most 8 um | 2.16 um | make checks on top-route-13, 147ca88 |
+| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.58% VSS from the bump array | bank-signoff-8; top-signoff-7, 3cfba8f |
+| Top's own logic | at most 72,000 cells | 66,858 synthesized | top-signoff-7, 3cfba8f |
+| Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-8, 3cfba8f |
+| Hold buffers at the top | (none set) | 10,973, of which 9,723 on core input ports; 16,984 before the scan order by clock gate | top-route-12, ccba0c7 |
+| Coverage | 90% of lines and branches | met at both levels (sign-off's coverage check, in CI) | bank-signoff-8, top-signoff-7 |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` FAIL on slew (since fixed, not yet run whole) and OPEN on the mutant check's tool row | bank-signoff-8, top-signoff-7, 3cfba8f |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
 flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
 
 ## What is run and what is not
 
-- The top's whole sign-off ran at commit 5ee97e8 (top-signoff-6). The partition's ran at 2eb3553 (bank-signoff-7);
-  its 35 inputs, as its report lists them with their checksums, are unchanged at 5ee97e8, but it was not run again
-  on that commit. CI ran in a clean clone of 5ee97e8 (35 steps passed) and rebuilt both final DEFs and the top's views
-  byte for byte as signed off. The commits after 5ee97e8 change documents, run records and a report script only.
-- drc at the top reads 331 of the die's 1,653 windows, as the command draws them, about 26% of its area. With a
-  second seed run to its verdict (top-drc-4, PASS) the die area checked is 36.1%; runs with seeds 2 and 3 were
-  stopped without one (`runs/top-drc-coverage.rst`). Most of the die has not been checked against the layout rules.
-- The top carries 16,984 hold buffers: 9,568 on core input ports, whose minimum input delay of 0 meets the derated
-  clock, and 6,582 on scan inputs whose chain neighbour hangs from another clock gate. A scan order by clock gate cut
-  them to 10,973 in a trial (top-trial-12) but is not in the signed-off layout (`runs/top-hold-buffers.rst`).
+- Both whole sign-off runs ran on commit 3cfba8f: bank-signoff-8 (PASS) and top-signoff-7 (FAIL on slew, OPEN on
+  mutants), on the layout top-route-12. CI ran in a clean clone of the same commit (35 steps passed) and rebuilt both
+  final DEFs byte for byte as signed off. The slew fix (ceab679, layout top-route-13) came after: on it only
+  electrical, slack, corners, parasitics, routing, lvs, rebuilt, placement, structure and equiv were run alone
+  (run top-eco-2, all passed; its clocks check was stopped without a verdict), and CI passed in a clean
+  clone of 147ca88 (35 steps, its final DEF equal to the one checked). The whole runs on
+  top-route-13 are still to be made.
+- drc at the top reads 331 of the die's 1,653 windows, as the command draws them, about 26% of its area. On
+  top-route-12 the default seed and seed 2 reached a verdict (PASS both), 36.8% of the die area; on top-route-11 the
+  default seed and seed 4 (36.1%). No drc run has read top-route-13, whose ECO laid about 30 nets again
+  (`runs/top-drc-coverage.rst`). Most of the die has not been checked against the layout rules.
+- The top carries 10,973 hold buffers since the scan order by clock gate (16,984 before): 9,723 on core input ports,
+  whose minimum input delay of 0 meets the derated clock, and 265 on scan inputs (`runs/top-hold-buffers.rst`). The
+  port class needs a hold budget agreed with the cores.
 - The clock tree is the tree builder's own binary tree along the spine, not the trunk with a tap per bank row that
   the plan designs (`runs/top-clock-tree.rst`).
 - Release 1.0 (`make signoff` from a clean clone and `signoff run --release` at both levels) has not been made. The
