@@ -55,20 +55,32 @@ check-power-sources: build/stronsay_l2/final.def
 	$(PYTHON) scripts/bump_sources.py $< build/stronsay_l2/power.toml
 	cmp build/stronsay_l2/power.toml $(TOP_POWER_SOURCES)
 
-# Every level from a clean checkout to GDS and its views, sign-off on each (one whole run at a time, the partition
-# first, since the top reads its report) and the project's own checks. Outside CI: it takes about five hours on
-# 15 cores at SIGNOFF_CORES = 8, most of it in the top's sign-off. SIGNOFF_FLAGS = --record writes each run's
-# figures to runs/signoff.csv.
+# Every level from a clean checkout to GDS and its views, sign-off on each and the project's own checks. One whole
+# sign-off runs at a time: the partition's runs beside the top's build (the top reads the partition's views, and its
+# sign-off reads the partition's report), then the top's. Outside CI: it takes about four and a half hours on 15 cores
+# at SIGNOFF_CORES = 8, most of it in the top's sign-off. SIGNOFF_FLAGS = --record writes each run's figures to
+# runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-l2_bank-run signoff-stronsay_l2-build
 signoff:
 	$(MAKE) place-l2_bank final-l2_bank views-l2_bank eq-l2_bank check-l2_bank
-	signoff run signoff/l2_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) place-stronsay_l2 final-stronsay_l2 views-stronsay_l2 eq-stronsay_l2 check-stronsay_l2 check-power-sources \
-	  check-views-stronsay_l2 check-pin-order
+	$(MAKE) -j 2 signoff-l2_bank-run signoff-stronsay_l2-build
 	signoff run signoff/stronsay_l2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+
+signoff-l2_bank-run:
+	signoff run signoff/l2_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-stronsay_l2-build:
+	$(MAKE) -j 1 place-stronsay_l2 final-stronsay_l2 views-stronsay_l2 eq-stronsay_l2 check-stronsay_l2 \
+	  check-power-sources check-views-stronsay_l2 check-pin-order
+
+# A level's whole sign-off at the release bars (nothing may stand open), after make signoff has built it; its
+# reports go to a folder of their own, so the level's last ordinary run stays where the top's levels check reads it.
+.PHONY: signoff-release-l2_bank signoff-release-stronsay_l2
+signoff-release-l2_bank signoff-release-stronsay_l2: signoff-release-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --release --out build/signoff-release/$*
 
 # the README's picture of the routed top, made from the top's final layout picture
 doc/images/stronsay_l2_final.png: build/stronsay_l2/final.png
