@@ -5,6 +5,7 @@ CLOSURE := build/closure
 CLOSURE_DATABASE ?= build/stronsay_l2/final.odb
 CLOSURE_LOGS = $(addprefix $(TOP_ORFS)/logs/asap7/$(TOP)/base/,4_1_cts.log 5_4_eco.log 5_5_touchup.log)
 CLOSURE_CORNERS = SS FF
+CLOSURE_CLOCK_CORNERS = SS TT FF
 CLOSURE_FLAT = $(CHECKS_BUILD)/crossing/final
 CLOSURE_FLAT_INPUTS = $(addprefix $(CLOSURE_FLAT)/,stronsay_l2.v stronsay_l2.spef l2_bank.v l2_bank.spef)
 
@@ -30,8 +31,8 @@ report-hold-buffers:
 	  $(addprefix --log ,$(CLOSURE_LOGS)) --report $(CLOSURE)/hold_buffers.rpt
 
 report-clock-levels:
-	@$(call check_need,$(CLOSURE_DATABASE) $(CLOSURE_FLAT_INPUTS) $(foreach corner,$(CLOSURE_CORNERS),build/l2_bank/l2_bank_$(corner).lib))
-	$(foreach corner,$(CLOSURE_CORNERS),$(call closure_top,checks/clock_levels.tcl,$(corner),$(CLOSURE)/clock/top_$(corner)) && \
+	@$(call check_need,$(CLOSURE_DATABASE) $(CLOSURE_FLAT_INPUTS) $(foreach corner,$(CLOSURE_CLOCK_CORNERS),build/l2_bank/l2_bank_$(corner).lib))
+	$(foreach corner,$(CLOSURE_CLOCK_CORNERS),$(call closure_top,checks/clock_levels.tcl,$(corner),$(CLOSURE)/clock/top_$(corner)) && \
 	  $(call closure_flat,$(corner),$(CLOSURE)/clock/flat_$(corner)) && ) true
-	$(CHECK_PYTHON) checks/clock_levels.py $(foreach corner,$(CLOSURE_CORNERS),--top $(corner):$(CLOSURE)/clock/top_$(corner) \
+	$(CHECK_PYTHON) checks/clock_levels.py $(foreach corner,$(CLOSURE_CLOCK_CORNERS),--top $(corner):$(CLOSURE)/clock/top_$(corner) \
 	  --flat $(corner):$(CLOSURE)/clock/flat_$(corner)) --report $(CLOSURE)/clock_levels.rpt

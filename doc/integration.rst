@@ -236,37 +236,37 @@ registers in the port strips. The chip's tree must therefore reach the macro's `
 registers by the mean at the top's registers. The timing views carry the same delay in their arcs, as they are written
 with propagated clocks and no source latency.
 
-.. list-table:: Insertion delay from the clock pin, min / mean / max (ps), top-route-12, ``make report-clock-levels``
+.. list-table:: Insertion delay from the clock pin, min / mean / max (ps), top-route-13, ``make report-clock-levels``
    :header-rows: 1
 
    * - Sinks
      - SS
-     - FF
      - TT
+     - FF
    * - ``core_clk``, top registers (19,205)
      - 468.2 / 518.8 / 577.2
+     - 357.8 / 393.9 / 438.6
      - 292.7 / 321.3 / 358.2
-     - not measured
    * - ``core_clk``, flat, partition registers (16,960)
      - 462.8 / 508.2 / 551.3
+     - 351.3 / 383.9 / 418.0
      - 284.8 / 312.2 / 341.7
-     - not measured
    * - ``core_clk``, flat, all registers (36,165)
      - 462.8 / 513.8 / 577.2
-     - 284.8 / 317.1 / 358.2
-     - not measured
+     - 351.3 / 389.2 / 438.6
+     - 284.8 / 317.0 / 358.2
    * - ``core_clk``, partition clock pins (8)
      - 296.6 / 316.4 / 338.1
-     - 189.7 / 203.0 / 217.8
-     - not measured
+     - 229.3 / 244.9 / 262.1
+     - 189.7 / 203.0 / 217.7
    * - ``fabric_clk``, top registers (80)
      - 230.2 / 250.7 / 274.1
+     - 174.0 / 188.9 / 209.5
      - 141.7 / 153.9 / 172.3
-     - not measured
 
-The flat skew of all core-clock registers is 46.2 ps at SS and 33.9 ps at FF (runs/top-clock-tree.rst). The macro's
-own tree takes 62% at FF of its delay at SS, so a chip tree that scales differently will match at one corner only. We
-suggest balancing at SS and checking hold at FF. No figure was measured at TT, although a TT timing view is written.
+The flat skew of all core-clock registers is 46.2 ps at SS, 37.2 ps at TT and 33.9 ps at FF (runs/top-clock-tree.rst).
+The macro's own tree takes 76% at TT and 62% at FF of its delay at SS, so a chip tree that scales differently will
+match at one corner only. We suggest balancing at SS and checking hold at FF.
 
 Resets
 ------

@@ -66,6 +66,26 @@ eight partition pins now hang at the same level and spread over 4.6 ps at SS ins
 rose by 26 ps at SS; the partitions' pins rose with it, so the balance between hub and bank registers held (flat
 hold +4.3 ps at FF, setup +15.4 ps at SS).
 
+The release layout, top-route-13 (commit ceab679 and later), adds only the ECO's 15 slew repeaters to top-route-12.
+The same report on it, now with TT as well (``CLOSURE_CLOCK_CORNERS``), gives every SS and FF figure above within
+0.1 ps. TT lies between the two, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks on top-route-13
+     - TT, min / mean / max, skew (ps)
+   * - core_clk, top registers (19,205)
+     - 357.8 / 393.9 / 438.6, 32.2
+   * - core_clk, partition clock pins (8)
+     - 229.3 / 244.9 / 262.1, 4.1
+   * - core_clk, flat, partition registers (16,960)
+     - 351.3 / 383.9 / 418.0, 16.6
+   * - core_clk, flat, all registers (36,165)
+     - 351.3 / 389.2 / 438.6, 37.2
+   * - fabric_clk, top registers (80)
+     - 174.0 / 188.9 / 209.5, 11.2
+
 Structure
 ---------
 

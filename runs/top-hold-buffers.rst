@@ -315,3 +315,6 @@ gates).
 Still open: class (e), 9,723 buffers on the core input ports, follows from the minimum input delay of 0 against the
 derated clock and needs a hold budget agreed with the cores (``doc/interface.rst`` gives none). Class (c) rose by
 153 buffers and (e) by 155 with the new placement; that was not looked into.
+
+The release layout, top-route-13, adds only the ECO's 15 slew repeaters. ``make report-hold-buffers`` on it gives the
+same counts in every class as top-route-12 (10,973 buffers on 3,281 ends, 9,723 of them on top-level ports).
