@@ -6,18 +6,15 @@ of the partition ``l2_bank``. The chip places four of them. This page gives what
 reset, test and time the macro. The behaviour at the ports is specified in the interface (doc/interface.rst) and the
 design behind it in the specification (doc/plan.rst).
 
-The figures come from the layout of run top-route-12 (commit ccba0c7) and the sign-off runs on it, bank-signoff-8
-for the partition and top-signoff-7 for the top, unless a row names another source. The layout that the views now
-describe, top-route-13 (commit ceab679), differs from it by the ECO's slew step, 15 repeaters and about 30 nets laid
-again: its views passed the same view check (worst arc 6.6 ps at SS, 4.0 ps at FF), and its flat timing and crossing
-report are in runs/crossing/. The top is not signed off yet. Its last whole run (top-signoff-7) failed on slew at
-10 pins, which the ECO's slew step now repairs, and stands open on the mutant check's tool row (README, Targets and
-results).
+The figures come from release 1.0, commit b40ea75, built from a clean clone by ``make signoff``: the layout
+top-route-13 and its sign-off runs, bank-signoff-9 for the partition and top-signoff-8 for the top, unless a row names
+another source. The top is not signed off: top-signoff-8 ended SIGNOFF OPEN, with 29 checks passed and only the mutant
+check open on its tool row (README, Targets and results).
 
 Outline and placement
 ---------------------
 
-The macro is 283.824 x 568.080 um (``build/stronsay_l2/final.def`` of top-route-12, and the ``SIZE`` of the abstract
+The macro is 283.824 x 568.080 um (``build/stronsay_l2/final.def`` of top-route-13, and the ``SIZE`` of the abstract
 from ``make views-stronsay_l2``). It is two columns of four partitions of 86.832 x 129.6 um with a spine of 110.16 um
 between them, and port strips of 21.6 um along the north and south edges. The partitions sit 2.16 um apart in y. The
 even banks (``u_bank0``, 2, 4, 6) are placed MY in the west column and the odd banks R0 in the east column, with
@@ -143,7 +140,7 @@ Supplies
 The chip connects to VDD and VSS on M9 and M8. Both are full-length straps of the macro's top-level grid
 (``flow/stronsay_l2/pdn.tcl``), and the abstract gives them as pins.
 
-.. list-table:: Supply pins in the abstract (``make views-stronsay_l2``, from the final DEF of top-route-12)
+.. list-table:: Supply pins in the abstract (``make views-stronsay_l2``, from the final DEF of top-route-13)
    :header-rows: 1
 
    * - Net
@@ -200,21 +197,21 @@ leave of the 3%.
    * - ``l2_bank``
      - 0.24%
      - 0.24%
-     - bank-signoff-7 (one figure for the partition)
+     - bank-signoff-9 (one figure for the partition)
    * - ``stronsay_l2``, from the bumps
      - 1.53% (10.7 mV, at ``u_bank7``)
-     - 1.67% (11.7 mV, at the south port strip)
-     - top-signoff-6
+     - 1.58% (11.1 mV, at ``u_bank7``)
+     - top-signoff-8
    * - Both levels
      - 1.77%
-     - 1.91%
+     - 1.82%
      -
    * - Left to the chip
      - 1.23%
-     - 1.09%
+     - 1.18%
      - 3% less the sum
 
-The workload power in top-signoff-6 is 496 mW for the macro, of which 445 mW is in the eight partitions. Each SRAM is
+The workload power in top-signoff-8 is 495.1 mW for the macro, of which 445 mW is in the eight partitions. Each SRAM is
 counted at 3 mW (``signoff/l2_bank.toml``).
 
 Clocks
@@ -306,7 +303,7 @@ Scan and test
 -------------
 
 Scan is full and has 48 chains, each on one clock. The lengths below are those that the scan check traced on the
-routed netlist of top-route-12 (``make check-scan-stronsay_l2``, which writes them to
+routed netlist of top-route-13 (``make check-scan-stronsay_l2``, which writes them to
 ``build/checks/stronsay_l2/scan/scan_glue.sv`` through ``checks/scan_chains.py``). The same check shifts 128 bits
 through every chain in simulation and reported "SCAN PASS stronsay_l2: 48 chains, 128 bits through each".
 
@@ -388,11 +385,11 @@ parasitics, propagated clocks and no source latency. The session reads the funct
 ``test_mode`` is held at 0 and ``scan_en`` is left free, so the scan ports keep their arcs. The views therefore serve
 the functional mode. The shift mode has its own constraints in ``stronsay_l2_shift.sdc``, a copy of
 ``constraints/stronsay_l2/shift.sdc``. The view does not model the paths that ``test_mode`` = 1 opens (the resets
-straight from the pins), which the top signed off flat in both modes (top-signoff-6, slack 36 of 36 at every corner).
+straight from the pins), which the top's sign-off run times in both modes (top-signoff-8, slack 36 of 36 at every corner).
 
 ``make check-views-stronsay_l2`` compares the abstract with the DEF and the GDS, and the SS and FF Liberty files with
 flat timing of 58 sample ports (the first, middle and last bit of each port group) within 10 ps. On the views of
-top-route-12 it passed, with the worst arc 6.6 ps off at SS and 4.0 ps at FF (``req_ready[8]``). The TT Liberty is
+top-route-13 it passed, with the worst arc 6.6 ps off at SS and 4.0 ps at FF (``req_ready[8]``). The TT Liberty is
 not compared with anything. The setup and hold arcs hold the 5% cell derate of the functional SDC, but the
 clock-to-output and reset-to-output arcs do not (about 35 ps faster at SS without it), so the chip's constraints must
 apply the same derate to the macro's delay arcs. The check applies it before it compares them.
@@ -461,7 +458,7 @@ arrival of its clock at the top's registers, every input has a BUFx4 driver and 
 
 The minimum delay of 0 on the core inputs means that the cores must not change ``req_*`` or ``rsp_ready`` at the pins
 before the mean clock arrival at the macro's registers. No positive hold budget has been agreed with the cores, and
-the interface gives none. The macro pays for this in hold buffers. In top-route-12, 9,723 of its 10,973 hold buffers
+the interface gives none. The macro pays for this in hold buffers. In top-route-13, 9,723 of its 10,973 hold buffers
 sit behind the top-level ports, nearly all on core inputs. On the layout of top-route-11 about 4,900 of that
 class's 9,568 were estimated to be needed at a minimum delay of 0, about 2,000 at 20 ps and about 800 at 30 ps
 (runs/top-hold-buffers.rst, from ``make report-hold-buffers``); the estimate was not repeated on top-route-12. On the outputs, the minimum of 0 means that the macro

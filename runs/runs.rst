@@ -501,3 +501,33 @@ an estimate.
      - not read
      - 0 (sign-off routing check)
      - 10 checks passed, electrical 13 of 13; clocks stopped without a verdict
+   * - bank-signoff-9
+     - ``l2_bank``
+     - b40ea75, clean clone (release 1.0)
+     - whole sign-off in ``make signoff`` (``-j 8 --record``), beside the top's build
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS, 28 checks; lock not applicable (no locked limits beside the clone); 1,590 s
+   * - top-signoff-8
+     - ``stronsay_l2``
+     - b40ea75, clean clone (release 1.0), top-route-13 layout
+     - whole sign-off in ``make signoff`` (``-j 8 --record``), with the partition of bank-signoff-9
+     - +9.9
+     - 0
+     - +4.7
+     - not read
+     - 0 (sign-off routing check)
+     - SIGNOFF OPEN only for the mutants tool row: 29 checks passed, electrical 13 of 13; IR 1.53% VDD, 1.58% VSS; 495.1 mW; 14,009 s
+   * - top-drc-7
+     - ``stronsay_l2``
+     - 147ca88 configuration, top-route-13 layout
+     - ``--only drc --seed 3 -j 3``, beside the release build
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 235,027 markers in 12 stock rules; die area read with the default seed 36.3%

@@ -83,3 +83,38 @@ the union is ``runs/top-drc-coverage-12.png`` (``scripts/drc_windows.py --checke
 four seeds have now reached a verdict (default, 2 and 4, the default on both), but on no single layout more than
 two, and 63% of the die area of top-route-12 has not been read. The slew fix that followed (top-route-13) changes
 the wiring of about 20 nets, which no drc run has read yet.
+
+Release layout, top-route-13
+----------------------------
+
+The release build (``make signoff`` from a clean clone of commit b40ea75) gave top-route-13 again, with the final
+DEF byte for byte as in the scratch work tree where the seeded runs read it. Its whole sign-off run read the default
+seed, and seed 3 ran beside it at ``-j 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows checked
+     - Die area read
+     - Union read
+   * - top-signoff-8 (commit b40ea75, clean clone)
+     - default
+     - 331 of 331
+     - 25.8%
+     - 25.8%
+   * - top-drc-7 (``--only drc --seed 3 -j 3``, 12,938 s beside the whole run)
+     - 3
+     - 331 of 331
+     - 25.1%
+     - 36.3%
+
+Both passed, with 234,682 markers in 11 stock rules and 235,027 in 12. No other rule was hit, so nothing was fixed.
+The map is ``runs/top-drc-coverage-13.png``. Seed 4 was started beside them at ``-j 3`` and stopped after 182
+windows, since it would not have ended within the session; it reached no verdict and is not counted.
+
+Counted with seed 2 of top-route-12 (top-drc-5), whose layout differs from top-route-13 only by the ECO's 15 slew
+repeaters and 32 nets laid again, the windows read to a PASS cover 44.5% of the die. Over the three layouts the
+default seed and seeds 2, 3 and 4 have each reached a verdict, six verdicts in all, but only two of them on the
+release layout. More than half of the die has not been read against the layout rules on any layout.

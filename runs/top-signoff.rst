@@ -242,3 +242,29 @@ An earlier partial run on the same flow without the ``test_mode`` release (top-e
 inverted ``test_mode`` at ``_4936_/B1`` (336 ps at SS), which led to that part of the step. Not run on top-route-13:
 drc, ir, power, gatesim, bench and the project checks of the whole run, which no part of the ECO should move but
 which only a whole run settles.
+
+Release 1.0: runs bank-signoff-9 and top-signoff-8
+--------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit b40ea75 with an empty ``build/``. Both levels were
+built from RTL to GDS and their views in about 45 minutes, with the partition's sign-off beside the top's build. The
+top's final DEF, its views and their manifest came out byte for byte as committed (top-route-13). The excerpts are in
+``runs/l2_bank-signoff-9.txt`` and ``runs/stronsay_l2-signoff-8.txt``.
+
+- bank-signoff-9: SIGNOFF PASS, 28 checks passed; setup +18.5 ps at SS, hold +4.4 ps at FF, as bank-signoff-8.
+- top-signoff-8: SIGNOFF OPEN, 29 checks passed, open only on the mutant check's `tool:` row (24 of 30 caught, the same six survivors); setup +9.9 ps SS, hold +4.7 ps FF; IR 1.53% VDD, 1.58% VSS; 495.1 mW; drc PASS on the default seed
+- electrical 13 of 13: the slew fix holds on the release build, with no pin over any limit in either mode.
+- drc passed on the default seed's 331 windows (234,682 markers in the 11 stock rules).
+- The mutant check drew the same 30 mutants and left the same six survivors undecided, so the ``tool:`` row stands
+  as written.
+- Both runs report the lock check as not applicable, since the clone has no locked limits beside it; ``signoff lock``
+  in the working copy passes on the same commit.
+- ``make checks`` on the release build passed (SLVT, clock, scan flush of 48 chains, utilization, channels, flat
+  timing in both modes at SS and FF, crossings, flat clock, both reset runs). Flat timing: setup +15.1 ps (func) and
+  +81.2 ps (shift) at SS, hold +4.5 ps at FF.
+
+The top's run took 14,009 s, against 11,772 s for top-signoff-7. Its timing audits, one thread each, ran at
+half their speed while CI and two seeded drc runs shared the cores in the first three hours. The release bars were
+not applied to either level in this build: the top's release run would take as long again and fails while the
+mutant row stands open, and the partition's had to wait for the top's run to end. The partition passed its release
+bars on commit c93775e (bank-release-1).

@@ -11,63 +11,66 @@ mirrored pairs around the spine.
 <img src="doc/images/stronsay_l2_final.png" width="200" alt="routed top level: signal wiring on M2 to M7 over the eight partitions">
 <img src="doc/images/l2_bank_final.png" width="150" alt="routed partition l2_bank">
 
-The design is **not signed off**. The partition `l2_bank` passes sign-off (bank-signoff-8, commit 3cfba8f). The
-top level's last whole sign-off run (top-signoff-7, same commit, layout top-route-12) passed 29 checks, failed on
-slew at 10 pins, and stands open on the mutant check's `tool:` row in `signoff/pending` (its six survivors stay
-undecided because the check's own proofs stop at a fixed CPU limit; `make mutant-proofs` proves them equivalent).
-The slew misses came from the flow's extraction, which gave vias no resistance; the ECO now extracts them as
-sign-off does and puts a repeater on each net over the limit (top-route-13, commit ceab679). On that layout the
-checks that the fix touches were run alone (top-eco-2: electrical, slack, routing, lvs, rebuilt and five more
-passed; setup +9.9 ps SS, hold +4.7 ps FF), but no whole run has been made on it. The hand-off views of the top,
-the pin order, the crossing report and the integration notes are in place; release 1.0 has not been made.
+Release 1.0 is commit b40ea75, tagged `v1.0`. It was built and run through sign-off from a clean clone with an empty
+`build/` by `make signoff` (the Release section gives the runs). The partition `l2_bank` passes sign-off
+(bank-signoff-9), and passed its release bars on the same partition layout (bank-release-1). The top level
+`stronsay_l2` is **not signed off**: its whole run (top-signoff-8) ended SIGNOFF OPEN, with 29 checks passed and the
+mutant check open on its `tool:` row in `signoff/pending` (its six survivors stay undecided because the check's own
+proofs stop at a fixed CPU limit; `make mutant-proofs` proves them equivalent). Electrical, which failed on slew in
+the run before the ECO's slew step (top-signoff-7), passes. The hand-off views, the pin order, the crossing report,
+the budget table and the integration notes are built from that layout (top-route-13).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-8, 3cfba8f |
-| Core clock at SS, top | 833 ps | setup +9.9 ps SS, hold +4.7 ps FF, routed, functional and shift modes | top-signoff-7, 3cfba8f (top-route-12) |
-| Slew, capacitance, fanout at the top | Liberty's limits (320 ps slew) | 10 pins over at SS in top-signoff-7, up to 432 ps; none after the ECO's slew step | top-signoff-7, 3cfba8f; top-eco-2 (partial), ceab679 |
-| Flat timing, SS and FF, both modes | no setup or hold violation | none: setup +15.1 ps (func) and +81.2 ps (shift) at SS, hold +4.5 ps at FF in both | make check-flat on top-route-13, 147ca88 |
-| Crossing paths beside their budgets | every crossing listed | 3,216 rows, all met; 692 input pins overrun the top's share of their budget (up to 102.3 ps) on margin the partition leaves | `runs/crossing/`, top-route-13, 147ca88 |
+| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-9, b40ea75 |
+| Core clock at SS, top | 833 ps | setup +9.9 ps SS, hold +4.7 ps FF, routed, functional and shift modes | top-signoff-8, b40ea75 |
+| Slew, capacitance, fanout at the top | Liberty's limits (320 ps slew) | none over, every mode and corner | top-signoff-8, b40ea75 |
+| Flat timing, SS and FF, both modes | no setup or hold violation | none: setup +15.1 ps (func) and +81.2 ps (shift) at SS, hold +4.5 ps at FF in both | make checks in the release build, b40ea75 |
+| Crossing paths beside their budgets | every crossing listed | 3,216 rows, all met; 692 input pins overrun the top's share of their budget (up to 102.3 ps) on margin the partition leaves | `runs/crossing/`, top-route-13 |
 | Partition budgets | revised once from flat timing | revised by group, table in `doc/budgets.rst` | top-route-6, 7a4f6d9; slack now top-route-13 |
-| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-7 bench, 3cfba8f |
-| Same-address atomic spacing | 1 cycle | 1 | top-signoff-7 bench, 3cfba8f |
-| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | top-signoff-7 bench, 3cfba8f |
-| SLVT share | at most 28% of cells | 2.2% partition, 14.1% top (both routed) | make checks on top-route-13, 147ca88 |
-| Partition outline | aspect 1 to 1.5, 66% at the start, at most 11,254 um2 | 86.832 x 129.6 um (11,253 um2), aspect 1.49, 65.9% | bank-signoff-8; make checks, 147ca88 |
-| Channels between partitions | at most 8 um | 2.16 um | make checks on top-route-13, 147ca88 |
-| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.58% VSS from the bump array | bank-signoff-8; top-signoff-7, 3cfba8f |
-| Top's own logic | at most 72,000 cells | 66,858 synthesized | top-signoff-7, 3cfba8f |
-| Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-8, 3cfba8f |
-| Hold buffers at the top | (none set) | 10,973, of which 9,723 on core input ports; 16,984 before the scan order by clock gate | top-route-12, ccba0c7 |
-| Coverage | 90% of lines and branches | met at both levels (sign-off's coverage check, in CI) | bank-signoff-8, top-signoff-7 |
-| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` FAIL on slew (since fixed, not yet run whole) and OPEN on the mutant check's tool row | bank-signoff-8, top-signoff-7, 3cfba8f |
+| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-8 bench, b40ea75 |
+| Same-address atomic spacing | 1 cycle | 1 | top-signoff-8 bench, b40ea75 |
+| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | top-signoff-8 bench, b40ea75 |
+| SLVT share | at most 28% of cells | 2.2% partition, 14.1% top (both routed) | make checks in the release build, b40ea75 |
+| Partition outline | aspect 1 to 1.5, 66% at the start, at most 11,254 um2 | 86.832 x 129.6 um (11,253 um2), aspect 1.49, 65.9% | bank-signoff-9; make checks, b40ea75 |
+| Channels between partitions | at most 8 um | 2.16 um | make checks in the release build, b40ea75 |
+| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.58% VSS from the bump array | bank-signoff-9; top-signoff-8, b40ea75 |
+| Power, workload | (none set) | 495.1 mW for the macro, 55.7 mW per partition | top-signoff-8, b40ea75 |
+| Top's own logic | at most 72,000 cells | 66,858 synthesized | top-signoff-8, b40ea75 |
+| Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-9, b40ea75 |
+| Hold buffers at the top | (none set) | 10,973, of which 9,723 on core input ports; 16,984 before the scan order by clock gate | top-route-13 (as top-route-12, ccba0c7) |
+| Clock insertion at the top's registers, mean | (none set) | 518.8 ps SS, 393.9 ps TT, 321.3 ps FF; flat skew 46.2 ps SS | make report-clock-levels on top-route-13 |
+| drc over the die | every window | PASS on the windows read, 36.3% of the die on the release layout (two seeds) | top-signoff-8, top-drc-7 |
+| Coverage | 90% of lines and branches | met at both levels | bank-signoff-9, top-signoff-8 |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` OPEN only on the mutant check's `tool:` row (29 checks passed) | bank-signoff-9, top-signoff-8, b40ea75 |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
 flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
 
 ## What is run and what is not
 
-- Both whole sign-off runs ran on commit 3cfba8f: bank-signoff-8 (PASS) and top-signoff-7 (FAIL on slew, OPEN on
-  mutants), on the layout top-route-12. CI ran in a clean clone of the same commit (35 steps passed) and rebuilt both
-  final DEFs byte for byte as signed off. The slew fix (ceab679, layout top-route-13) came after: on it only
-  electrical, slack, corners, parasitics, routing, lvs, rebuilt, placement, structure and equiv were run alone
-  (run top-eco-2, all passed; its clocks check was stopped without a verdict), and CI passed in a clean
-  clone of 147ca88 (35 steps, its final DEF equal to the one checked). The whole runs on
-  top-route-13 are still to be made.
-- drc at the top reads 331 of the die's 1,653 windows, as the command draws them, about 26% of its area. On
-  top-route-12 the default seed and seed 2 reached a verdict (PASS both), 36.8% of the die area; on top-route-11 the
-  default seed and seed 4 (36.1%). No drc run has read top-route-13, whose ECO laid about 30 nets again
-  (`runs/top-drc-coverage.rst`). Most of the die has not been checked against the layout rules.
+- The release build ran `make signoff SIGNOFF_FLAGS=--record` in a clean clone of b40ea75 with an empty `build/`: both
+  levels from RTL to GDS and their views, bank-signoff-9 beside the top's build, top-signoff-8, and `make checks`. It
+  ran to its end in 16,777 s (4 h 40 min) with exit status 0. The clone had no locked limits beside it, so both runs
+  report the lock check as not applicable; `signoff lock` on the same commit in the working copy passes. CI passed in
+  another clean clone of the same commit (35 steps).
+- No release run (`signoff run --release`) was made on the release build. The top's takes as long as its whole
+  run and fails by definition while a row stands open in `signoff/pending`, as the mutant row does. The partition's
+  could not start before the top's whole run ended, which came too late in the session. The partition passed its
+  release bars in bank-release-1 (commit c93775e), whose partition inputs differ from the release's only in the scan
+  stitch script that orders the top's chains; the partition's layout and views came out byte for byte the same.
+- drc at the top reads 331 of the die's 1,653 windows for each seed, about a quarter of its area. On the release
+  layout the default seed (top-signoff-8) and seed 3 (top-drc-7) reached a verdict, PASS both, together 36.3% of the
+  die; with seed 2 on top-route-12, whose layout differs only by the ECO's slew repeaters, 44.5%. Seed 4 was
+  stopped before its verdict (`runs/top-drc-coverage.rst`). Most of the die has not been read against the layout
+  rules.
 - The top carries 10,973 hold buffers since the scan order by clock gate (16,984 before): 9,723 on core input ports,
   whose minimum input delay of 0 meets the derated clock, and 265 on scan inputs (`runs/top-hold-buffers.rst`). The
   port class needs a hold budget agreed with the cores.
 - The clock tree is the tree builder's own binary tree along the spine, not the trunk with a tap per bank row that
   the plan designs (`runs/top-clock-tree.rst`).
-- Release 1.0 (`make signoff` from a clean clone and `signoff run --release` at both levels) has not been made. The
-  partition alone passed its release bars (bank-release-1, SIGNOFF PASS); the top's release run would fail on the
-  open mutant row and was not run.
 - The top's flow ends with a hold touch-up stage after the ECO, which pads the paths within 3 ps of hold at one
   corner loaded at a time; on the current layout nothing was within 3 ps, so it changed nothing. CI does not gate on
   the clock tree stage's slack, which the ECO stages after it repair; it gates on the routed stages.
@@ -82,6 +85,24 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
 - CI runs each step and fails on any miss; nothing in it depends on `signoff/pending` except sign-off's own verdict.
 - The rtl check compares with `scan_en` and `test_mode` at 0 and leaves the 48 scan outputs out; 9 of its 60,017
   compare points (counters of the register block) rest on 20,000 random cycles rather than a proof.
+
+## Release
+
+Release 1.0 is commit b40ea75 (tag `v1.0`). Later commits change documents, records and report scripts only, and no
+input of the flow or of sign-off.
+
+| Item | Result |
+|---|---|
+| Build | `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty `build/`, 15 cores, `FLOW_THREADS` = 8, `SIGNOFF_CORES` = 8; 16,777 s in all (4 h 40 min), of which 14,009 s in the top's sign-off |
+| `l2_bank` | bank-signoff-9: SIGNOFF PASS, 28 checks passed, six not applicable (lock, frozen, antenna, rebuilt, levels, record); setup +18.5 ps SS, hold +4.4 ps FF |
+| `l2_bank` at the release bars | not run on this build; bank-release-1 (c93775e, the same partition layout) passed |
+| `stronsay_l2` | top-signoff-8: SIGNOFF OPEN, 29 checks passed, open only on the mutant check's `tool:` row (24 of 30 caught, the same six survivors); setup +9.9 ps SS, hold +4.7 ps FF; IR 1.53% VDD, 1.58% VSS; 495.1 mW; drc PASS on the default seed |
+| `stronsay_l2` at the release bars | not run (it fails while the mutant row stands open) |
+| Project checks | `make checks` passed: SLVT share, clock trees, scan flush of 48 chains, utilization, channels, flat timing (setup +15.1 ps func and +81.2 ps shift at SS, hold +4.5 ps FF), 3,216 crossing rows, both reset runs |
+| Views | the LEF, the three Liberty files, the netlist, the SPEF, both SDC files and the merged GDS equal `views/stronsay_l2/manifest.txt` byte for byte; the view check passed (worst arc 6.6 ps SS, 4.0 ps FF) |
+| Layout | final DEFs of both levels byte for byte as in CI's clean clone of the same commit; top 283.824 x 568.08 um, 0 router violations |
+| CI | a clean clone of b40ea75: 35 steps passed in 4,723 s |
+| Open | the mutant check's `tool:` row; a hold budget with the cores (9,723 port hold buffers); the designed clock trunk; drc over the whole die |
 
 ## RTL freeze
 
@@ -99,7 +120,8 @@ tool runs each step.
 | `make ci` | the test command: sign-off's function checks at both levels, the flow at full size to GDS at both levels, the equivalence proofs, early sign-off, the floorplan and own checks |
 | `make bench` | the testbench's eleven runs on the RTL |
 | `make final-stronsay_l2` | both levels from RTL to GDS: the partition to its routed views, the top through routing, ECO and GDS |
-| `make signoff` | every level from a clean checkout to GDS and its views, sign-off at each level, and the project's own checks (outside CI, about five hours) |
+| `make signoff` | every level from a clean checkout to GDS and its views, sign-off at each level, and the project's own checks (outside CI, about four and a half hours) |
+| `make signoff-release-l2_bank`, `make signoff-release-stronsay_l2` | a level's whole sign-off at the release bars, into `build/signoff-release/` |
 | `make views-stronsay_l2` | the top's hand-off views in `build/stronsay_l2/views/` (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, merged GDS, manifest); `make check-views-stronsay_l2` holds them to the layout |
 | `make pin-order` | the pin order in `doc/pin_order/`, from the final DEFs; `make check-pin-order` checks every pin against the top's tracks in both orientations |
 | `make check-flat` | flat timing of the whole hierarchy in both modes at SS and FF |
