@@ -531,3 +531,13 @@ an estimate.
      - not run
      - drc PASS
      - 331 windows; 235,027 markers in 12 stock rules; die area read with the default seed 36.3%
+   * - bank-release-2
+     - ``l2_bank``
+     - b40ea75, clean clone (release 1.0)
+     - whole sign-off with ``--release`` (``make signoff-release-l2_bank``), after top-signoff-8
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS under the release bars, 29 checks; 1,481 s

@@ -264,7 +264,8 @@ top's final DEF, its views and their manifest came out byte for byte as committe
   +81.2 ps (shift) at SS, hold +4.5 ps at FF.
 
 The top's run took 14,009 s, against 11,772 s for top-signoff-7. Its timing audits, one thread each, ran at
-half their speed while CI and two seeded drc runs shared the cores in the first three hours. The release bars were
-not applied to either level in this build: the top's release run would take as long again and fails while the
-mutant row stands open, and the partition's had to wait for the top's run to end. The partition passed its release
-bars on commit c93775e (bank-release-1).
+half their speed while CI and two seeded drc runs shared the cores in the first three hours.
+
+The partition's release run followed on the same build (``make signoff-release-l2_bank``, bank-release-2, 1,481 s,
+excerpt in ``runs/l2_bank-release-2.txt``): SIGNOFF PASS with 29 checks passed. The top's release run was not made:
+it would take as long as the whole run and fails while the mutant row stands open.

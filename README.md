@@ -13,7 +13,7 @@ mirrored pairs around the spine.
 
 Release 1.0 is commit b40ea75, tagged `v1.0`. It was built and run through sign-off from a clean clone with an empty
 `build/` by `make signoff` (the Release section gives the runs). The partition `l2_bank` passes sign-off
-(bank-signoff-9), and passed its release bars on the same partition layout (bank-release-1). The top level
+(bank-signoff-9) and its release bars (bank-release-2), both on the release build. The top level
 `stronsay_l2` is **not signed off**: its whole run (top-signoff-8) ended SIGNOFF OPEN, with 29 checks passed and the
 mutant check open on its `tool:` row in `signoff/pending` (its six survivors stay undecided because the check's own
 proofs stop at a fixed CPU limit; `make mutant-proofs` proves them equivalent). Electrical, which failed on slew in
@@ -44,7 +44,7 @@ the budget table and the integration notes are built from that layout (top-route
 | Clock insertion at the top's registers, mean | (none set) | 518.8 ps SS, 393.9 ps TT, 321.3 ps FF; flat skew 46.2 ps SS | make report-clock-levels on top-route-13 |
 | drc over the die | every window | PASS on the windows read, 36.3% of the die on the release layout (two seeds) | top-signoff-8, top-drc-7 |
 | Coverage | 90% of lines and branches | met at both levels | bank-signoff-9, top-signoff-8 |
-| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` OPEN only on the mutant check's `tool:` row (29 checks passed) | bank-signoff-9, top-signoff-8, b40ea75 |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS, and PASS at the release bars; `stronsay_l2` OPEN only on the mutant check's `tool:` row (29 checks passed) | bank-signoff-9, bank-release-2, top-signoff-8, b40ea75 |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
 flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
@@ -56,11 +56,10 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
   ran to its end in 16,777 s (4 h 40 min) with exit status 0. The clone had no locked limits beside it, so both runs
   report the lock check as not applicable; `signoff lock` on the same commit in the working copy passes. CI passed in
   another clean clone of the same commit (35 steps).
-- No release run (`signoff run --release`) was made on the release build. The top's takes as long as its whole
-  run and fails by definition while a row stands open in `signoff/pending`, as the mutant row does. The partition's
-  could not start before the top's whole run ended, which came too late in the session. The partition passed its
-  release bars in bank-release-1 (commit c93775e), whose partition inputs differ from the release's only in the scan
-  stitch script that orders the top's chains; the partition's layout and views came out byte for byte the same.
+- The release bars were applied to the partition on the release build after the top's run (`make
+  signoff-release-l2_bank`, bank-release-2): SIGNOFF PASS, 29 checks. The top's release run was not made. It takes as
+  long as its whole run (about four hours) and fails by definition while a row stands open in `signoff/pending`, as
+  the mutant row does.
 - drc at the top reads 331 of the die's 1,653 windows for each seed, about a quarter of its area. On the release
   layout the default seed (top-signoff-8) and seed 3 (top-drc-7) reached a verdict, PASS both, together 36.3% of the
   die; with seed 2 on top-route-12, whose layout differs only by the ECO's slew repeaters, 44.5%. Seed 4 was
@@ -95,7 +94,7 @@ input of the flow or of sign-off.
 |---|---|
 | Build | `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty `build/`, 15 cores, `FLOW_THREADS` = 8, `SIGNOFF_CORES` = 8; 16,777 s in all (4 h 40 min), of which 14,009 s in the top's sign-off |
 | `l2_bank` | bank-signoff-9: SIGNOFF PASS, 28 checks passed, six not applicable (lock, frozen, antenna, rebuilt, levels, record); setup +18.5 ps SS, hold +4.4 ps FF |
-| `l2_bank` at the release bars | not run on this build; bank-release-1 (c93775e, the same partition layout) passed |
+| `l2_bank` at the release bars | bank-release-2 (`make signoff-release-l2_bank` on the release build, 1,481 s): SIGNOFF PASS, 29 checks passed |
 | `stronsay_l2` | top-signoff-8: SIGNOFF OPEN, 29 checks passed, open only on the mutant check's `tool:` row (24 of 30 caught, the same six survivors); setup +9.9 ps SS, hold +4.7 ps FF; IR 1.53% VDD, 1.58% VSS; 495.1 mW; drc PASS on the default seed |
 | `stronsay_l2` at the release bars | not run (it fails while the mutant row stands open) |
 | Project checks | `make checks` passed: SLVT share, clock trees, scan flush of 48 chains, utilization, channels, flat timing (setup +15.1 ps func and +81.2 ps shift at SS, hold +4.5 ps FF), 3,216 crossing rows, both reset runs |
