@@ -541,3 +541,13 @@ an estimate.
      - not read
      - 0
      - SIGNOFF PASS under the release bars, 29 checks; 1,481 s
+   * - top-drc-8
+     - ``stronsay_l2``
+     - 147ca88 configuration, top-route-13 layout
+     - ``--only drc --seed 4 -j 10``, after the release build
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 240,018 markers in 11 stock rules; die area read with the default seed and seed 3 43.8%

@@ -109,12 +109,16 @@ seed, and seed 3 ran beside it at ``-j 3``:
      - 331 of 331
      - 25.1%
      - 36.3%
+   * - top-drc-8 (``--only drc --seed 4 -j 10``, 4,180 s after the whole run)
+     - 4
+     - 331 of 331
+     - 25.0%
+     - 43.8%
 
-Both passed, with 234,682 markers in 11 stock rules and 235,027 in 12. No other rule was hit, so nothing was fixed.
-The map is ``runs/top-drc-coverage-13.png``. Seed 4 was started beside them at ``-j 3`` and stopped after 182
-windows, since it would not have ended within the session; it reached no verdict and is not counted.
+All three passed, with 234,682, 235,027 and 240,018 markers in the stock rules (11, 12 and 11 rules). No other rule
+was hit, so nothing was fixed. The map of the union is ``runs/top-drc-coverage-13.png``. An earlier start of seed 4
+at ``-j 3`` was stopped after 182 windows, to leave the cores to the whole run.
 
-Counted with seed 2 of top-route-12 (top-drc-5), whose layout differs from top-route-13 only by the ECO's 15 slew
-repeaters and 32 nets laid again, the windows read to a PASS cover 44.5% of the die. Over the three layouts the
-default seed and seeds 2, 3 and 4 have each reached a verdict, six verdicts in all, but only two of them on the
-release layout. More than half of the die has not been read against the layout rules on any layout.
+On the release layout three seeds (default, 3 and 4) have reached a verdict and cover 43.8% of the die. Counted with
+seed 2 of top-route-12, whose layout differs only by the ECO's 15 slew repeaters and 32 nets laid again, the windows
+drawn by the four seeds cover 50.4%. Half of the die has not been read against the layout rules on any layout.

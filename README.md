@@ -42,7 +42,7 @@ the budget table and the integration notes are built from that layout (top-route
 | Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-9, b40ea75 |
 | Hold buffers at the top | (none set) | 10,973, of which 9,723 on core input ports; 16,984 before the scan order by clock gate | top-route-13 (as top-route-12, ccba0c7) |
 | Clock insertion at the top's registers, mean | (none set) | 518.8 ps SS, 393.9 ps TT, 321.3 ps FF; flat skew 46.2 ps SS | make report-clock-levels on top-route-13 |
-| drc over the die | every window | PASS on the windows read, 36.3% of the die on the release layout (two seeds) | top-signoff-8, top-drc-7 |
+| drc over the die | every window | PASS on the windows read, 43.8% of the die on the release layout (three seeds) | top-signoff-8, top-drc-7, top-drc-8 |
 | Coverage | 90% of lines and branches | met at both levels | bank-signoff-9, top-signoff-8 |
 | Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS, and PASS at the release bars; `stronsay_l2` OPEN only on the mutant check's `tool:` row (29 checks passed) | bank-signoff-9, bank-release-2, top-signoff-8, b40ea75 |
 
@@ -61,10 +61,9 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
   long as its whole run (about four hours) and fails by definition while a row stands open in `signoff/pending`, as
   the mutant row does.
 - drc at the top reads 331 of the die's 1,653 windows for each seed, about a quarter of its area. On the release
-  layout the default seed (top-signoff-8) and seed 3 (top-drc-7) reached a verdict, PASS both, together 36.3% of the
-  die; with seed 2 on top-route-12, whose layout differs only by the ECO's slew repeaters, 44.5%. Seed 4 was
-  stopped before its verdict (`runs/top-drc-coverage.rst`). Most of the die has not been read against the layout
-  rules.
+  layout the default seed (top-signoff-8) and seeds 3 and 4 (top-drc-7, top-drc-8) reached a verdict, PASS all three,
+  together 43.8% of the die; with seed 2 on top-route-12, whose layout differs only by the ECO's slew repeaters, 50.4%
+  (`runs/top-drc-coverage.rst`). Half of the die has not been read against the layout rules.
 - The top carries 10,973 hold buffers since the scan order by clock gate (16,984 before): 9,723 on core input ports,
   whose minimum input delay of 0 meets the derated clock, and 265 on scan inputs (`runs/top-hold-buffers.rst`). The
   port class needs a hold budget agreed with the cores.
