@@ -61,4 +61,5 @@ top's run top-signoff-6, and no file of the partition's flow or configuration ch
 Run bank-release-1 (``signoff run signoff/l2_bank.toml --release -j 8``, commit c93775e, whose partition inputs equal
 those of 2eb3553 and 5ee97e8) applied the release bars and printed SIGNOFF PASS with 30 checks passed, the record
 check among them (every figure within 2% of ``runs/signoff.csv``), in 1,169 s. It is not the release of the design:
-the top's own release run was not made, and it would fail on the open mutant row.
+the top's own release run was not made then. It was made on the release build (top-release-1) and fails on the open
+mutant row.

@@ -551,3 +551,13 @@ an estimate.
      - not run
      - drc PASS
      - 331 windows; 240,018 markers in 11 stock rules; die area read with the default seed and seed 3 43.8%
+   * - top-release-1
+     - ``stronsay_l2``
+     - b40ea75, clean clone (release 1.0), top-route-13 layout
+     - whole sign-off with ``--release`` (``make signoff-release-stronsay_l2``), after bank-release-2
+     - +9.9
+     - 0
+     - +4.7
+     - not read
+     - 0 (sign-off routing check)
+     - SIGNOFF FAIL on the mutant check alone (24 of 30, 80% against 85%), 30 checks passed; 11,983 s

@@ -267,5 +267,24 @@ The top's run took 14,009 s, against 11,772 s for top-signoff-7. Its timing audi
 half their speed while CI and two seeded drc runs shared the cores in the first three hours.
 
 The partition's release run followed on the same build (``make signoff-release-l2_bank``, bank-release-2, 1,481 s,
-excerpt in ``runs/l2_bank-release-2.txt``): SIGNOFF PASS with 29 checks passed. The top's release run was not made:
-it would take as long as the whole run and fails while the mutant row stands open.
+excerpt in ``runs/l2_bank-release-2.txt``): SIGNOFF PASS with 29 checks passed.
+
+Release run top-release-1
+-------------------------
+
+``make signoff-release-stronsay_l2`` on the same release build, after bank-release-2, with nothing else running
+(11,983 s, excerpt in ``runs/stronsay_l2-release-1.txt``). It printed SIGNOFF FAIL with 30 checks passed and one
+failed:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 6596 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL stronsay_l2 (not signed off): 30 passed; failed: mutants; not applicable: lock, frozen, antenna
+
+The release bars accept no open row of ``signoff/pending``, so the mutant check's ``tool:`` row, which leaves the
+whole run OPEN, fails the release run. The check drew the same 30 mutants on signoff 1.6d and left the same six
+survivors (8, 25, 27, 28, 29, 30) undecided, so the row stands as written. Every other figure equals top-signoff-8's
+(setup +9.9 ps SS, hold +4.7 ps FF, 495.14 mW, 82,114 timed endpoints, drc PASS with 234,682 stock markers on the
+default seed's windows), and the record check passed. Without the CI run and the drc seeds beside it, the run took
+11,983 s against top-signoff-8's 14,009 s; the single-threaded timing audits (about 2 h 45 min each) set its length.

@@ -16,7 +16,8 @@ Release 1.0 is commit b40ea75, tagged `v1.0`. It was built and run through sign-
 (bank-signoff-9) and its release bars (bank-release-2), both on the release build. The top level
 `stronsay_l2` is **not signed off**: its whole run (top-signoff-8) ended SIGNOFF OPEN, with 29 checks passed and the
 mutant check open on its `tool:` row in `signoff/pending` (its six survivors stay undecided because the check's own
-proofs stop at a fixed CPU limit; `make mutant-proofs` proves them equivalent). Electrical, which failed on slew in
+proofs stop at a fixed CPU limit; `make mutant-proofs` proves them equivalent). Its release run on the same build
+(top-release-1) printed SIGNOFF FAIL on that check alone, with 30 checks passed. Electrical, which failed on slew in
 the run before the ECO's slew step (top-signoff-7), passes. The hand-off views, the pin order, the crossing report,
 the budget table and the integration notes are built from that layout (top-route-13).
 
@@ -44,7 +45,7 @@ the budget table and the integration notes are built from that layout (top-route
 | Clock insertion at the top's registers, mean | (none set) | 518.8 ps SS, 393.9 ps TT, 321.3 ps FF; flat skew 46.2 ps SS | make report-clock-levels on top-route-13 |
 | drc over the die | every window | PASS on the windows read, 43.8% of the die on the release layout (three seeds) | top-signoff-8, top-drc-7, top-drc-8 |
 | Coverage | 90% of lines and branches | met at both levels | bank-signoff-9, top-signoff-8 |
-| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS, and PASS at the release bars; `stronsay_l2` OPEN only on the mutant check's `tool:` row (29 checks passed) | bank-signoff-9, bank-release-2, top-signoff-8, b40ea75 |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS, and PASS at the release bars; `stronsay_l2` OPEN only on the mutant check's `tool:` row (29 checks passed), and FAIL at the release bars on that check alone (30 passed) | bank-signoff-9, bank-release-2, top-signoff-8, top-release-1, b40ea75 |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
 flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
@@ -57,9 +58,11 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
   report the lock check as not applicable; `signoff lock` on the same commit in the working copy passes. CI passed in
   another clean clone of the same commit (35 steps).
 - The release bars were applied to the partition on the release build after the top's run (`make
-  signoff-release-l2_bank`, bank-release-2): SIGNOFF PASS, 29 checks. The top's release run was not made. It takes as
-  long as its whole run (about four hours) and fails by definition while a row stands open in `signoff/pending`, as
-  the mutant row does.
+  signoff-release-l2_bank`, bank-release-2): SIGNOFF PASS, 29 checks. The top's release run followed on the same
+  build (`make signoff-release-stronsay_l2`, top-release-1, 11,983 s, alone on the machine): SIGNOFF FAIL with 30
+  checks passed and the mutant check failed (24 of 30 caught, 80% against the release bar of 85%, the same six
+  survivors). The release bars accept no open row, so the top fails them while the mutant row stands in
+  `signoff/pending`; every figure it printed equals top-signoff-8's.
 - drc at the top reads 331 of the die's 1,653 windows for each seed, about a quarter of its area. On the release
   layout the default seed (top-signoff-8) and seeds 3 and 4 (top-drc-7, top-drc-8) reached a verdict, PASS all three,
   together 43.8% of the die; with seed 2 on top-route-12, whose layout differs only by the ECO's slew repeaters, 50.4%
@@ -95,7 +98,7 @@ input of the flow or of sign-off.
 | `l2_bank` | bank-signoff-9: SIGNOFF PASS, 28 checks passed, six not applicable (lock, frozen, antenna, rebuilt, levels, record); setup +18.5 ps SS, hold +4.4 ps FF |
 | `l2_bank` at the release bars | bank-release-2 (`make signoff-release-l2_bank` on the release build, 1,481 s): SIGNOFF PASS, 29 checks passed |
 | `stronsay_l2` | top-signoff-8: SIGNOFF OPEN, 29 checks passed, open only on the mutant check's `tool:` row (24 of 30 caught, the same six survivors); setup +9.9 ps SS, hold +4.7 ps FF; IR 1.53% VDD, 1.58% VSS; 495.1 mW; drc PASS on the default seed |
-| `stronsay_l2` at the release bars | not run (it fails while the mutant row stands open) |
+| `stronsay_l2` at the release bars | top-release-1 (`make signoff-release-stronsay_l2` on the release build, 11,983 s): SIGNOFF FAIL, 30 checks passed, failed only the mutant check (24 of 30, 80% against 85%); figures equal to top-signoff-8's |
 | Project checks | `make checks` passed: SLVT share, clock trees, scan flush of 48 chains, utilization, channels, flat timing (setup +15.1 ps func and +81.2 ps shift at SS, hold +4.5 ps FF), 3,216 crossing rows, both reset runs |
 | Views | the LEF, the three Liberty files, the netlist, the SPEF, both SDC files and the merged GDS equal `views/stronsay_l2/manifest.txt` byte for byte; the view check passed (worst arc 6.6 ps SS, 4.0 ps FF) |
 | Layout | final DEFs of both levels byte for byte as in CI's clean clone of the same commit; top 283.824 x 568.08 um, 0 router violations |
