@@ -561,3 +561,23 @@ an estimate.
      - not read
      - 0 (sign-off routing check)
      - SIGNOFF FAIL on the mutant check alone (24 of 30, 80% against 85%), 30 checks passed; 11,983 s
+   * - top-drc-9
+     - ``stronsay_l2``
+     - b40ea75, clean clone (release 1.0), top-route-13 layout
+     - ``--only drc --seed 5 -j 7``, after the release runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 234,366 markers in 12 stock rules; die area read with seeds default and 3 to 5 50.9%; 4,809 s
+   * - top-drc-10
+     - ``stronsay_l2``
+     - b40ea75, clean clone (release 1.0), top-route-13 layout
+     - ``--only drc --seed 6 -j 7``, after the release runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 243,175 markers in 11 stock rules; die area read with seeds default and 3 to 6 55.0%; 4,901 s

@@ -114,11 +114,22 @@ seed, and seed 3 ran beside it at ``-j 3``:
      - 331 of 331
      - 25.0%
      - 43.8%
+   * - top-drc-9 (``--only drc --seed 5 -j 7``, 4,809 s after the release runs, beside top-drc-10)
+     - 5
+     - 331 of 331
+     - 25.4%
+     - 50.9%
+   * - top-drc-10 (``--only drc --seed 6 -j 7``, 4,901 s beside top-drc-9)
+     - 6
+     - 331 of 331
+     - 25.4%
+     - 55.0%
 
-All three passed, with 234,682, 235,027 and 240,018 markers in the stock rules (11, 12 and 11 rules). No other rule
-was hit, so nothing was fixed. The map of the union is ``runs/top-drc-coverage-13.png``. An earlier start of seed 4
-at ``-j 3`` was stopped after 182 windows, to leave the cores to the whole run.
+All five passed, with 234,682, 235,027, 240,018, 234,366 and 243,175 markers in the stock rules (11, 12, 11, 12 and
+11 rules). No other rule was hit, so nothing was fixed. The map of the union is ``runs/top-drc-coverage-13.png``. An
+earlier start of seed 4 at ``-j 3`` was stopped after 182 windows, to leave the cores to the whole run. Seeds 5 and 6
+ran in the release build after its release runs, each at ``-j 7``, at about 3.5 windows a minute together.
 
-On the release layout three seeds (default, 3 and 4) have reached a verdict and cover 43.8% of the die. Counted with
-seed 2 of top-route-12, whose layout differs only by the ECO's 15 slew repeaters and 32 nets laid again, the windows
-drawn by the four seeds cover 50.4%. Half of the die has not been read against the layout rules on any layout.
+On the release layout five seeds (default and 3 to 6) have reached a verdict and cover 55.0% of the die. The
+partitions' interiors in the middle rows are read most thinly, since the draw favours the spine and the port
+strips. The other 45% of the die has not been read against the layout rules on this layout.

@@ -43,7 +43,7 @@ the budget table and the integration notes are built from that layout (top-route
 | Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-9, b40ea75 |
 | Hold buffers at the top | (none set) | 10,973, of which 9,723 on core input ports; 16,984 before the scan order by clock gate | top-route-13 (as top-route-12, ccba0c7) |
 | Clock insertion at the top's registers, mean | (none set) | 518.8 ps SS, 393.9 ps TT, 321.3 ps FF; flat skew 46.2 ps SS | make report-clock-levels on top-route-13 |
-| drc over the die | every window | PASS on the windows read, 43.8% of the die on the release layout (three seeds) | top-signoff-8, top-drc-7, top-drc-8 |
+| drc over the die | every window | PASS on the windows read, 55.0% of the die on the release layout (five seeds) | top-signoff-8, top-drc-7 to top-drc-10 |
 | Coverage | 90% of lines and branches | met at both levels | bank-signoff-9, top-signoff-8 |
 | Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS, and PASS at the release bars; `stronsay_l2` OPEN only on the mutant check's `tool:` row (29 checks passed), and FAIL at the release bars on that check alone (30 passed) | bank-signoff-9, bank-release-2, top-signoff-8, top-release-1, b40ea75 |
 
@@ -64,9 +64,9 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
   survivors). The release bars accept no open row, so the top fails them while the mutant row stands in
   `signoff/pending`; every figure it printed equals top-signoff-8's.
 - drc at the top reads 331 of the die's 1,653 windows for each seed, about a quarter of its area. On the release
-  layout the default seed (top-signoff-8) and seeds 3 and 4 (top-drc-7, top-drc-8) reached a verdict, PASS all three,
-  together 43.8% of the die; with seed 2 on top-route-12, whose layout differs only by the ECO's slew repeaters, 50.4%
-  (`runs/top-drc-coverage.rst`). Half of the die has not been read against the layout rules.
+  layout the default seed (top-signoff-8) and seeds 3 to 6 (top-drc-7 to top-drc-10) reached a verdict, PASS all
+  five, together 55.0% of the die (`runs/top-drc-coverage.rst`). The other 45% of the die has not been read against
+  the layout rules.
 - The top carries 10,973 hold buffers since the scan order by clock gate (16,984 before): 9,723 on core input ports,
   whose minimum input delay of 0 meets the derated clock, and 265 on scan inputs (`runs/top-hold-buffers.rst`). The
   port class needs a hold budget agreed with the cores.
