@@ -112,8 +112,8 @@ from west to east and ports 8 to 15 on the south edge.
 
 The AHB-Lite port is a slave with ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
 ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` as inputs and ``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and
-``ahb_hresp`` as outputs. ``ahb_hready`` comes from the bus and may be high while ``ahb_hreadyout`` is low (another
-slave finishing its data phase). There is no burst, protection or lock signal; bursts are taken as single transfers.
+``ahb_hresp`` as outputs. ``ahb_hready`` comes from the bus and may be low while ``ahb_hreadyout`` is high (another
+slave inserting wait states). There is no burst, protection or lock signal; bursts are taken as single transfers.
 
 Handshakes
 ----------
@@ -121,7 +121,8 @@ Handshakes
 ``req_ready`` and ``rsp_valid`` come straight from flip-flops. A request that is offered with ``req_ready`` low waits;
 the core may hold it or withdraw it. Once ``rsp_valid`` is high it stays high with the same response until the core
 takes it. ``req_ready`` is high whenever the port's two-entry input buffer has room, so a core that offers one request
-per cycle is accepted every cycle while the hub keeps up.
+per cycle is accepted every cycle while the hub keeps up. A port that leaves ``rsp_ready`` low can hold up every other
+port. They resume when it takes its responses.
 
 Address map
 -----------
@@ -231,6 +232,8 @@ Each core holds at most one reservation in the whole memory: a word address and 
 * A write to ``CTRL`` bit 0 clears every reservation.
 * A core reset clears every reservation.
 
+A reservation names the word, not its window, so a ``BASE`` write leaves it in place.
+
 When an LR or SC of core c is accepted by bank b, the drop of core c's reservation in the other seven banks takes
 effect in each of those banks after every request that reached that bank before it. Because the port keeps LR and SC
 in order with every other request of the core (below), each of the core's own earlier requests is executed before
@@ -240,6 +243,9 @@ LR and the SC.
 
 Example: core 0 does LR X in bank 0 (reads 5), then SC to a scratch word in bank 1. The SC fails and drops core 0's
 reservation on X. A later SC X fails, even though no other core wrote X.
+
+LR and SC give no core a turn. A core retrying on a word that others write may fail every time, so retry loops should
+back off.
 
 Rejected requests
 ~~~~~~~~~~~~~~~~~
@@ -289,12 +295,15 @@ Requests that meet
      - the drop in bank 1 waits behind the older request
    * - CTRL bit 0 write against traffic
      - the clear takes effect in each bank at a point between two of its requests; an SC after the AHB write
-       completes, whose LR came before the write was issued, fails
+       completes, whose LR was answered before the write was issued, fails; an LR still open during the write may
+       fall on either side of the clear
+   * - CTRL bit 1 write against traffic
+     - the clear takes effect at some cycle during the transfer
    * - BASE write against traffic
      - requests accepted after the write's AHB data phase completes are checked against the new value; those
        accepted before it against the old one; one accepted during the transfer against either
-   * - Counter read against traffic
-     - the counter's value at some cycle during the transfer
+   * - Register read against traffic
+     - the value at some cycle during the transfer, counting every request accepted before that cycle
 
 Latency and throughput
 ----------------------
@@ -305,15 +314,16 @@ when ``rsp_ready`` is high. The bench reports the worst case over every port and
 
 Same-address atomics from one port are answered one per cycle (``FIGURE hot_atomic_interval_cycles``).
 
-A stream spread uniformly over the address space from all sixteen ports, with one atomic in four and every
-``rsp_ready`` high, is accepted at six requests per cycle or more (``FIGURE requests_per_cycle``).
+In the uniform stream every port offers a request in every cycle, to a random bank and sub-bank: half LOADs, a
+quarter full STOREs and a quarter fetch-and-ops (SWAP to CAS32), with every ``rsp_ready`` high. It is accepted at six
+requests per cycle or more, and at least five with ``SUBBANKS = 1`` (``FIGURE requests_per_cycle``).
 
 Registers
 ---------
 
 The register port decodes ``ahb_haddr[11:0]``. Every register is 32 bits wide and is accessed with
 ``ahb_hsize = 2`` at a word-aligned address. An access to any other offset, with another size or at an unaligned
-address, ends with the two-cycle ERROR response and has no effect.
+address, ends, after one wait state, with the two-cycle ERROR response. An access that ends with ERROR has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +348,8 @@ address, ends with the two-cycle ERROR response and has no effect.
      - ``BASE``
      - RW
      - 0
-     - bits [31:17] select the 128 KiB window; bits [16:0] read 0 and ignore writes
+     - bits [31:17] (bits [31:16] with ``SUBBANKS = 1``) select the window; the bits below read 0 and ignore
+       writes
    * - 0x00C
      - ``ERR_STATUS``
      - RO
@@ -366,11 +377,13 @@ address, ends with the two-cycle ERROR response and has no effect.
      - 0
      - rejected requests
 
-When several ports reject a request in one cycle, the lowest-numbered port is recorded as the last.
+When several ports reject a request in one cycle, the lowest-numbered port is recorded as the last. A write to a
+read-only register is answered OKAY and ignored.
 
 Every register except ``ID`` lives in the core domain. A register access therefore crosses to ``core_clk`` and back,
-and ``ahb_hreadyout`` is low for its data phase until the core side has answered, about eight fabric cycles. While the
-core domain is in reset an access ends at once with the ERROR response.
+and ``ahb_hreadyout`` is low for its data phase until the core side has answered, at most six fabric cycles. While
+the core domain is in reset an access ends the same way as a bad one, without waiting for the core side. An access
+that a core reset overtakes ends with ERROR within six fabric cycles of the reset's assertion.
 
 The register port records every address phase (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high), in reset or
 not. If the block's own synchronized reset is still active in the data phase, ``ahb_hreadyout`` stays low until the
@@ -403,9 +416,10 @@ inside for two more cycles of its clock after the pin rises.
 
 The minimum lengths cover the synchronizers, the deepest pipeline (eight core cycles) and the handshake between the
 domains. Either reset may be asserted in any cycle, alone or with the other. ``core_clk`` must run during
-``core_rst_n`` and ``fabric_clk`` during ``fabric_rst_n``.
+``core_rst_n`` and ``fabric_clk`` during ``fabric_rst_n``. Outside its reset a clock may stop while its side has
+nothing open. A register access waits until both clocks run.
 
-While the core domain is in reset, a register access ends with ERROR. After a reset of the fabric side alone,
+After a reset of the fabric side alone,
 ``BASE`` reads back the value it had, because it lives in the core domain. After a reset of the core side alone,
 ``BASE`` reads 0 from the fabric side too.
 
