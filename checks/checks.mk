@@ -239,3 +239,32 @@ xcheck:
 	  > $(CHECKS_BUILD)/xcheck_test_mode.log 2>&1 \
 	  || { grep -v "^ *Time:" $(CHECKS_BUILD)/xcheck_test_mode.log | tail -12; exit 1; }
 	@grep "XCHECK PASS" $(CHECKS_BUILD)/xcheck_test_mode.log
+
+# The flow gate, seen to fail on the partition's final layout with one net's wire taken away and with a router
+# marker added to the last re-route's report, and the route check on a marker report that it can't read.
+ROUTE_FAULT = $(CHECKS_BUILD)/route_fault
+ROUTE_FAULT_BANK = build/l2_bank
+.PHONY: check-route-gate-fault
+check-route-gate-fault:
+	@$(call check_need,$(addprefix $(ROUTE_FAULT_BANK)/,final.odb reports/eco_router_drc.rpt reports/final_summary.rpt))
+	rm -rf $(ROUTE_FAULT)
+	mkdir -p $(ROUTE_FAULT)
+	DATABASE=$(abspath $(ROUTE_FAULT_BANK)/final.odb) OUT=$(abspath $(ROUTE_FAULT)/open.odb) \
+	  $(call pnr_script,checks/route_fault.tcl,$(ROUTE_FAULT)/open_net.log)
+	DATABASE=$(abspath $(ROUTE_FAULT)/open.odb) ROUTER_DRC=$(abspath $(ROUTE_FAULT_BANK)/reports/eco_router_drc.rpt) \
+	  REPORT=$(abspath $(ROUTE_FAULT)/open_net.rpt) $(call pnr_script,flow/route_check.tcl,$(ROUTE_FAULT)/open_check.log)
+	$(CHECK_PYTHON) scripts/flow_gate.py l2_bank $(ROUTE_FAULT_BANK)/reports/final_summary.rpt $(ROUTE_FAULT)/open_net.rpt \
+	  > $(ROUTE_FAULT)/open_gate.log; test $$? -eq 1 || { echo "$@: the gate passed an open net"; exit 1; }
+	@grep FAIL $(ROUTE_FAULT)/open_gate.log
+	{ cat $(ROUTE_FAULT_BANK)/reports/eco_router_drc.rpt; printf 'violation type: Metal Spacing\n\tsrcs: net:a net:b\n\tbbox = (1.0000, 2.0000) - (1.0180, 2.0180) on Layer M2\n'; } \
+	  > $(ROUTE_FAULT)/marker_drc.rpt
+	DATABASE=$(abspath $(ROUTE_FAULT_BANK)/final.odb) ROUTER_DRC=$(abspath $(ROUTE_FAULT)/marker_drc.rpt) \
+	  REPORT=$(abspath $(ROUTE_FAULT)/marker.rpt) $(call pnr_script,flow/route_check.tcl,$(ROUTE_FAULT)/marker_check.log)
+	$(CHECK_PYTHON) scripts/flow_gate.py l2_bank $(ROUTE_FAULT_BANK)/reports/final_summary.rpt $(ROUTE_FAULT)/marker.rpt \
+	  > $(ROUTE_FAULT)/marker_gate.log; test $$? -eq 1 || { echo "$@: the gate passed a router marker"; exit 1; }
+	@grep FAIL $(ROUTE_FAULT)/marker_gate.log
+	{ cat $(ROUTE_FAULT_BANK)/reports/eco_router_drc.rpt; echo 'total 3 markers'; } > $(ROUTE_FAULT)/unread_drc.rpt
+	DATABASE=$(abspath $(ROUTE_FAULT_BANK)/final.odb) ROUTER_DRC=$(abspath $(ROUTE_FAULT)/unread_drc.rpt) \
+	  REPORT=$(abspath $(ROUTE_FAULT)/unread.rpt) $(call pnr_script,flow/route_check.tcl,$(ROUTE_FAULT)/unread_check.log); \
+	  test $$? -ne 0 || { echo "$@: the route check read a line it does not know"; exit 1; }
+	@grep "cannot read" $(ROUTE_FAULT)/unread_check.log

@@ -33,14 +33,15 @@ step function-stronsay_l2 signoff run signoff/stronsay_l2.toml --only "${CI_FUNC
 # flow at full size: each level through detailed routing, its ECO and its final GDS, with the partition's views
 step flow-l2_bank make --no-print-directory place-l2_bank final-l2_bank views-l2_bank
 step gate-l2_bank python3 -B scripts/flow_gate.py l2_bank build/l2_bank/reports/final_summary.rpt \
-  build/l2_bank/orfs/logs/asap7/l2_bank/base/5_2_route.json
+  build/l2_bank/reports/route_check.rpt
 step equivalence-l2_bank make --no-print-directory eq-l2_bank
 step flow-stronsay_l2 make --no-print-directory place-stronsay_l2 cts-stronsay_l2 final-stronsay_l2
 step gate-stronsay_l2-place python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/place_summary.rpt -
 # The clock tree stage's slack, on placement parasitics, is what the global route, the ECO and the touch-up repair;
-# the flow prints it, and the gates read the routed result.
+# the flow prints it, and the gates read the routed result. Router violations are those of the last re-route, and
+# open nets those of the final database.
 step gate-stronsay_l2-touchup-SS python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/touchup_func_SS.rpt \
-  build/stronsay_l2/reports/route.json
+  build/stronsay_l2/reports/route_check.rpt
 step gate-stronsay_l2-touchup-FF python3 -B scripts/flow_gate.py stronsay_l2 build/stronsay_l2/reports/touchup_func_FF.rpt -
 step equivalence-stronsay_l2 make --no-print-directory eq-stronsay_l2
 step mutant-proofs make --no-print-directory mutant-proofs
@@ -77,6 +78,7 @@ step reset-xcheck make --no-print-directory xcheck
 step flat-fault make --no-print-directory check-flat-fault
 step pin-order-fault make --no-print-directory check-pin-order-fault
 step views-fault make --no-print-directory check-views-stronsay_l2-fault
+step route-gate-fault make --no-print-directory check-route-gate-fault
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Fails a level's flow result on negative slack or router violations that signoff/pending does not list."""
-import json
+"""Fails a level's flow result on negative slack, router violations or open nets that signoff/pending does not list."""
 import re
 import sys
 from pathlib import Path
@@ -17,8 +16,8 @@ def pending_keys(path):
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit("usage: flow_gate.py LEVEL SUMMARY_RPT ROUTE_JSON|-")
-    level, summary, route_json = sys.argv[1], Path(sys.argv[2]), sys.argv[3]
+        sys.exit("usage: flow_gate.py LEVEL SUMMARY_RPT ROUTE_CHECK_RPT|-")
+    level, summary, route_check = sys.argv[1], Path(sys.argv[2]), sys.argv[3]
     listed = pending_keys(Path("signoff/pending"))
     failures = []
 
@@ -47,18 +46,27 @@ def main():
     if seen == 0:
         sys.exit(f"cannot run: no slack figures in {summary}")
 
-    # router violations
-    if route_json != "-":
-        path = Path(route_json)
+    # router violations after the last re-route, and open nets on the final database
+    if route_check != "-":
+        path = Path(route_check)
         if not path.exists():
             sys.exit(f"cannot run: missing input {path}")
-        metrics = json.loads(path.read_text())
-        if "detailedroute__route__drc_errors" not in metrics:
-            sys.exit(f"cannot run: {path} has no router violation count")
-        count = metrics["detailedroute__route__drc_errors"]
-        if count and f"{level}:routing" not in listed:
-            failures.append(f"{count} router violations")
-        print(f"{level}: {count} router violations")
+        figures = {}
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 2 and fields[0] in ("router_violations", "unrouted_nets", "design_routed"):
+                figures[fields[0]] = int(fields[1])
+            elif fields and fields[0] != "unrouted":
+                sys.exit(f"cannot run: unparsed line in {path}: {line}")
+        for key in ("router_violations", "unrouted_nets", "design_routed"):
+            if key not in figures:
+                sys.exit(f"cannot run: {path} has no {key}")
+        listed_routing = f"{level}:routing" in listed
+        if figures["router_violations"] and not listed_routing:
+            failures.append(f"{figures['router_violations']} router violations after the last re-route")
+        if (figures["unrouted_nets"] or not figures["design_routed"]) and not listed_routing:
+            failures.append(f"{figures['unrouted_nets']} unrouted nets, design routed {figures['design_routed']}")
+        print(f"{level}: {figures['router_violations']} router violations, {figures['unrouted_nets']} unrouted nets")
 
     for failure in failures:
         print(f"{level}: {failure}: FAIL")

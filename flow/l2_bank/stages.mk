@@ -57,6 +57,12 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
+# $(call last_router_drc,STAGE_MARKERS,EARLIER,RECORD): the router's markers after the last re-route up to a stage,
+# which are the stage's own when it routed again and the earlier record's otherwise
+define last_router_drc
+	if [ -f $(1) ]; then cp $(1) $(3); else cp $(2) $(3); fi
+endef
+
 # $(call bank_stage_from,DATABASE,STEM): put a kept database where the flow expects it
 define bank_stage_from
 	@mkdir -p $(BANK_RESULTS)
@@ -75,7 +81,8 @@ place-$(BANK): $(BANK_BUILD)/place.odb $(BANK_BUILD)/placed.def $(BANK_BUILD)/re
 cts-$(BANK): $(BANK_BUILD)/cts.odb
 route-$(BANK): $(BANK_BUILD)/route.odb
 eco-$(BANK): $(BANK_BUILD)/eco.odb
-final-$(BANK): $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.png $(BANK_BUILD)/reports/final_summary.rpt
+final-$(BANK): $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.png $(BANK_BUILD)/reports/final_summary.rpt \
+  $(BANK_BUILD)/reports/route_check.rpt
 views-$(BANK): $(BANK_VIEWS)
 eq-$(BANK): $(BANK_BUILD)/eq/equivalent
 picture-$(BANK): $(BANK_BUILD)/placed.png
@@ -146,15 +153,19 @@ $(BANK_BUILD)/route.odb: $(BANK_STAMPS)/route
 	$(call pnr_flow,$(BANK_CONFIG),$(BANK_ORFS),$(BANK_BUILD)/synth.v,do-route,$(BANK_LATE_SETTINGS))
 	cp $(BANK_RESULTS)/5_route.odb $@
 	cp $(BANK_RESULTS)/5_route.sdc $(BANK_BUILD)/route.sdc
+	@mkdir -p $(BANK_BUILD)/reports
+	cp $(BANK_ORFS)/reports/asap7/$(BANK)/base/5_route_drc.rpt $(BANK_BUILD)/reports/route_router_drc.rpt
 
 # the last setup and hold misses on extracted wires, as a database of its own
 $(BANK_BUILD)/eco.odb: $(BANK_STAMPS)/eco
 	$(call bank_stage_from,$(BANK_BUILD)/route,5_route)
-	rm -f $(BANK_RESULTS)/5_eco.odb
+	rm -f $(BANK_RESULTS)/5_eco.odb $(BANK_ORFS)/reports/asap7/$(BANK)/base/5_eco_drc.rpt
 	$(call pnr_flow,$(BANK_CONFIG),$(BANK_ORFS),$(BANK_BUILD)/synth.v,run,$(BANK_LATE_SETTINGS) \
 	  RUN_SCRIPT=$(abspath $(BANK_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco) > $(BANK_BUILD)/eco.log 2>&1 \
 	  || { tail -20 $(BANK_BUILD)/eco.log; exit 1; }
 	@cat $(BANK_ORFS)/reports/asap7/$(BANK)/base/eco_slack.rpt
+	$(call last_router_drc,$(BANK_ORFS)/reports/asap7/$(BANK)/base/5_eco_drc.rpt,$(BANK_BUILD)/reports/route_router_drc.rpt,\
+	  $(BANK_BUILD)/reports/eco_router_drc.rpt)
 	cp $(BANK_RESULTS)/5_eco.odb $@
 	cp $(BANK_BUILD)/route.sdc $(BANK_BUILD)/eco.sdc
 
@@ -170,6 +181,13 @@ $(BANK_BUILD)/final.odb: $(BANK_STAMPS)/final
 	cp $(BANK_RESULTS)/6_final.odb $@
 
 $(BANK_BUILD)/final.def $(BANK_BUILD)/final.v $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb
+$(BANK_BUILD)/reports/eco_router_drc.rpt: $(BANK_BUILD)/eco.odb
+
+# router violations after the last re-route and open nets on the final database, for the flow gate
+$(BANK_BUILD)/reports/route_check.rpt: $(BANK_BUILD)/final.odb $(BANK_BUILD)/reports/eco_router_drc.rpt flow/route_check.tcl
+	DATABASE=$(abspath $<) ROUTER_DRC=$(abspath $(word 2,$^)) REPORT=$(abspath $@) \
+	  $(call pnr_script,flow/route_check.tcl,$(BANK_BUILD)/route_check.log) || { tail -3 $(BANK_BUILD)/route_check.log; exit 1; }
+	@cat $@
 
 # final timing in functional mode at SS and FF, and in shift mode at FF, each in a session of its own
 BANK_SHIFT_SDC := constraints/$(BANK)/shift.sdc

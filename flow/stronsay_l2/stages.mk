@@ -69,7 +69,7 @@ grt-$(TOP): $(TOP_BUILD)/grt.odb
 route-$(TOP): $(TOP_BUILD)/route.odb
 eco-$(TOP): $(TOP_BUILD)/eco.odb
 touchup-$(TOP): $(TOP_BUILD)/touchup.odb
-final-$(TOP): $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
+final-$(TOP): $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png $(TOP_BUILD)/reports/route_check.rpt
 eq-$(TOP): $(TOP_BUILD)/eq/equivalent
 picture-$(TOP): $(TOP_BUILD)/placed.png
 
@@ -188,18 +188,21 @@ $(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route
 	  $(TOP_LATE_SETTINGS))
 	cp $(TOP_RESULTS)/5_route.odb $@
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route.sdc
-	cp $(TOP_ORFS)/logs/asap7/$(TOP)/base/5_2_route.json $(TOP_BUILD)/reports/route.json
+	cp $(TOP_ORFS)/reports/asap7/$(TOP)/base/5_route_drc.rpt $(TOP_BUILD)/reports/route_router_drc.rpt
 	$(call top_stage_report,route,extracted)
 
-# the last setup and hold misses on extracted wires, as a database of its own
+# the last setup and hold misses on extracted wires, as a database of its own; the ECO's and the touch-up's
+# re-routes write the router's markers to one file
+TOP_ROUTER_DRC = $(TOP_ORFS)/reports/asap7/$(TOP)/base/5_eco_drc.rpt
 $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
 	$(call top_stage_from,$(TOP_BUILD)/route,5_route)
-	rm -f $(TOP_RESULTS)/5_eco.odb
+	rm -f $(TOP_RESULTS)/5_eco.odb $(TOP_ROUTER_DRC)
 	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,run,$(TOP_LATE_SETTINGS) \
 	  RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco) \
 	  > $(TOP_BUILD)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/eco.log; exit 1; }
 	@cat $(TOP_ORFS)/reports/asap7/$(TOP)/base/eco_slack.rpt
+	$(call last_router_drc,$(TOP_ROUTER_DRC),$(TOP_BUILD)/reports/route_router_drc.rpt,$(TOP_BUILD)/reports/eco_router_drc.rpt)
 	cp $(TOP_RESULTS)/5_eco.odb $@
 	cp $(TOP_BUILD)/route.sdc $(TOP_BUILD)/eco.sdc
 	$(call top_stage_report,eco,extracted)
@@ -207,13 +210,14 @@ $(TOP_BUILD)/eco.odb: $(TOP_STAMPS)/eco
 # hold ends that the ECO's single-corner reports list within 3 ps, padded (flow/stronsay_l2/touchup.tcl)
 $(TOP_BUILD)/touchup.odb: $(TOP_STAMPS)/touchup
 	$(call top_stage_from,$(TOP_BUILD)/eco,5_route)
-	rm -f $(TOP_RESULTS)/5_touchup.odb
+	rm -f $(TOP_RESULTS)/5_touchup.odb $(TOP_ROUTER_DRC)
 	$(call pnr_flow,$(TOP_CONFIG),$(TOP_ORFS),$(TOP_BUILD)/synth.v,run,$(TOP_LATE_SETTINGS) \
 	  RUN_SCRIPT=$(abspath $(TOP_FLOW)/touchup.tcl) RUN_LOG_NAME_STEM=5_5_touchup \
 	  TOUCHUP_LISTS="$(abspath $(TOP_TOUCHUP_LISTS))") \
 	  > $(TOP_BUILD)/touchup.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/touchup.log; exit 1; }
 	@grep -h "FLW-09[67]" $(TOP_BUILD)/touchup.log
+	$(call last_router_drc,$(TOP_ROUTER_DRC),$(TOP_BUILD)/reports/eco_router_drc.rpt,$(TOP_BUILD)/reports/touchup_router_drc.rpt)
 	cp $(TOP_RESULTS)/5_touchup.odb $@
 	cp $(TOP_BUILD)/eco.sdc $(TOP_BUILD)/touchup.sdc
 	$(call top_stage_report,touchup,extracted)
@@ -232,6 +236,13 @@ $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final
 	cp $(TOP_RESULTS)/6_final.odb $@
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
+$(TOP_BUILD)/reports/touchup_router_drc.rpt: $(TOP_BUILD)/touchup.odb
+
+# router violations after the last re-route and open nets on the final database, for the flow gate
+$(TOP_BUILD)/reports/route_check.rpt: $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/touchup_router_drc.rpt flow/route_check.tcl
+	DATABASE=$(abspath $<) ROUTER_DRC=$(abspath $(word 2,$^)) REPORT=$(abspath $@) \
+	  $(call pnr_script,flow/route_check.tcl,$(TOP_BUILD)/route_check.log) || { tail -3 $(TOP_BUILD)/route_check.log; exit 1; }
+	@cat $@
 
 # equivalence of the final netlist with the RTL in functional mode, the partitions compared at their pins:
 # scan_en and test_mode held at 0, and the scan outputs off both sides. The checker is given the libraries by their
