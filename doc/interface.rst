@@ -411,7 +411,8 @@ inside for two more cycles of its clock after the pin rises.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles
      - resets the register port's fabric side; a transfer in progress is abandoned and the core side finishes any
-       handshake it had begun. Core traffic, ``BASE`` and the counters are untouched. ``ahb_hreadyout`` is high and
+       handshake it had begun, so a write in progress takes effect with its own data or not at all. Core traffic,
+       ``BASE`` and the counters are untouched. ``ahb_hreadyout`` is high and
        ``ahb_hresp`` low while the reset is asserted, and no transfer may be started then
 
 The minimum lengths cover the synchronizers, the deepest pipeline (eight core cycles) and the handshake between the

@@ -114,8 +114,10 @@ module l2_reg_ahb
             load_rdata = 1'b1;
             rdata_next = ID_VALUE;
           end else if (!ack_sync & !request) begin
+            // The raw pin holds the request down in the two edges before the synchronized reset arrives, because
+            // the master is already in reset and the data loaded with the command is no longer its own.
             state_next = WAIT_ACK;
-            request_next = 1'b1;
+            request_next = pin_rst_n;
             issue = 1'b1;
           end
         end
@@ -168,8 +170,8 @@ module l2_reg_ahb
     end
   end
 
-  // The command is not loaded in reset, because the core side may still sample it for two of its cycles after the
-  // request falls.
+  // The command is loaded only while the request and the synchronized acknowledge are both low, because the core
+  // side may still sample it for two of its cycles after the request falls.
   l2_clock_gate u_command_gate (
     .clk        (clk),
     .enable     (issue),

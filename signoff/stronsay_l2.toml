@@ -109,6 +109,12 @@ reason = "the fabric reset's two-flop synchronizer; the release reaches the regi
 
 [[crossing]]
 scheme = "other"
+from = ["fabric_rst_n"]
+modes = ["func"]
+reason = "the raw fabric reset holds the register block's request down in the two fabric edges between its fall and the synchronized reset, because the master is already in reset and the data that the command loads at such an edge is no longer its own. Only the request flop samples it, and the command is loaded at the same edge whatever the request takes, so a fall at an edge leaves a write performed with its own data or not at all. The raw pin also forces the AHB outputs idle. The bench's resets run drops the reset in the first and in the second cycle of a write's data phase, to BASE and to CTRL, with other data on the bus from the fall, and checks the registers after the release"
+
+[[crossing]]
+scheme = "other"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the interface asks that an asserted core reset force req_ready and rsp_valid low at once, so the raw reset gates them in the port strips and so reaches the logic behind those handshakes. Every register that it reaches is held by the synchronized core reset from two core cycles after the raw reset asserts until two cycles after it is released, and the minimum reset is eight cycles, so a value that a raw edge disturbs is reset before it is used; the bench's resets run asserts it in mid-traffic, checks both outputs 10 ps later and checks the design after the release"

@@ -2847,6 +2847,126 @@ module stronsay_l2_tb;
     drain();
   endtask
 
+  // A register write cut by a fabric reset in its first or second data cycle.
+  // From the fall the master is in reset, so it stops the transfer and drives
+  // other data on ahb_hwdata, which the write must never take.
+  task automatic write_cut_with_other_data(logic [11:0] offset, logic [31:0] written, logic [31:0] other,
+                                           int data_cycle, real delay_ns);
+    int id;
+    ahb_result_t result;
+    realtime edge_time;
+    realtime start;
+    drain();
+    id = ahb_start(1, offset, written);
+    do begin
+      @(posedge fabric_clk);
+      #(1ps);
+    end while (!ahb_address_time.exists(id));
+    edge_time = ahb_address_time[id];
+    if (data_cycle == 2) begin
+      @(posedge fabric_clk);
+      edge_time = $realtime;
+    end
+    wait_since(edge_time, delay_ns);
+    if (!dp_valid || dp.id != id || ahb_hreadyout !== 1'b0)
+      report($sformatf("write of %08h to %03h left its data phase before %0.2f ns into data cycle %0d", written,
+                       offset, delay_ns, data_cycle));
+
+    start = $realtime;
+    fabric_rst_n = 1'b0;
+    ahb_abort();
+    idle_select <= 1'b0;
+    idle_busy <= 1'b0;
+    dp.wdata <= other;
+    hold_fabric_reset(start, FABRIC_RESET_CYCLES);
+    ahb_finish(id, result);
+  endtask
+
+  // BASE keeps its value or takes the written one
+  task automatic base_write_cut(int data_cycle, real delay_ns, int index);
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] other;
+    logic [31:0] value;
+    previous = model.base;
+    written = 32'(64 + index) << WINDOW_LSB;
+    other = ~written;
+    write_cut_with_other_data(REG_BASE, written, other, data_cycle, delay_ns);
+    reg_read(REG_BASE, value);
+    if (value !== previous && value !== written)
+      report($sformatf("BASE reads %08h after a write of %08h over %08h cut %0.2f ns into data cycle %0d, hwdata %08h",
+                       value, written, previous, delay_ns, data_cycle, other));
+    model.set_base(value);
+  endtask
+
+  // A CTRL write of 0 changes nothing, whether it is performed or not. The
+  // data driven in reset has both clear bits set.
+  task automatic ctrl_write_cut(int data_cycle, real delay_ns, int index);
+    int port;
+    logic [31:0] word;
+    logic [11:0] offsets [6];
+    logic [31:0] value;
+    string wrong;
+    port = index % PORTS;
+    word = private_addr(port, index % BANKS, index % SUBBANKS, 1);
+
+    // a rejected request, an atomic and a reservation
+    send(port, make(port, OP_ILLEGAL, word));
+    send(port, make(port, OP_ADD, word, 64'd1));
+    send(port, make(port, OP_LR, word));
+    write_cut_with_other_data(REG_CTRL, 32'd0, 32'hffff_ffff, data_cycle, delay_ns);
+
+    // counters and error record
+    offsets = '{REG_BASE, REG_ERR_STATUS, REG_ERR_ADDR, REG_COUNT_REQ, REG_COUNT_AMO, REG_COUNT_REJECT};
+    wrong = "";
+    foreach (offsets[i]) begin
+      reg_read(offsets[i], value);
+      if (value !== model.register_value(offsets[i]))
+        wrong = {wrong, $sformatf(", %03h reads %08h for %08h", offsets[i], value, model.register_value(offsets[i]))};
+    end
+
+    // Both clears are repeated after a failure, so that the model and the
+    // later cases start from known registers and reservations.
+    if (wrong != "") begin
+      report($sformatf("CTRL write of 0 cut %0.2f ns into data cycle %0d, hwdata ffffffff%s", delay_ns, data_cycle,
+                       wrong));
+      reg_write(REG_CTRL, 32'd3);
+      model.clear_counters();
+      model.clear_reservations();
+    end
+
+    // reservation, then the word rewritten in case the SC went wrong
+    expect_sc(port, word, wrong == "", "SC after a CTRL write cut by fabric reset");
+    send(port, make(port, OP_STORE, word, random64()));
+    drain();
+  endtask
+
+  // fall times spread from 0.2 to 2.2 ns after the edge, in both data cycles
+  task automatic writes_cut_with_other_data();
+    int failed;
+    int cases;
+    int reported;
+    real delay_ns;
+    failed = 0;
+    cases = 0;
+    for (int step = 0; step < 8; step++) begin
+      delay_ns = 0.2 + 2.0 * step / 7.0;
+      for (int data_cycle = 1; data_cycle <= 2; data_cycle++) begin
+        reported = errors;
+        base_write_cut(data_cycle, delay_ns, cases);
+        failed += (errors != reported);
+        cases++;
+
+        reported = errors;
+        ctrl_write_cut(data_cycle, delay_ns, cases);
+        failed += (errors != reported);
+        cases++;
+      end
+    end
+    $display("register writes cut by fabric reset with other data on ahb_hwdata: %0d cases, %0d failed", cases,
+             failed);
+  endtask
+
   // Every port offers a load through a core reset; the edge that accepts it,
   // counted from the pin's rise, shows when the core logic left reset.
   task automatic core_release_edge(string when, int expected);
@@ -2950,6 +3070,7 @@ module stronsay_l2_tb;
       core_reset_in_transfer(delay);
     for (int delay = 0; delay <= 4 * (length + 2); delay++)
       fabric_reset_in_transfer(delay);
+    writes_cut_with_other_data();
     // with both resets the core side may still finish the cut write after its own reset
     for (int delay = 0; delay <= 4 * (length + 2); delay += 3) begin
       id = ahb_start(1, REG_BASE, 32'h0006_0000);

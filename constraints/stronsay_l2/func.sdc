@@ -52,11 +52,13 @@ set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # Both resets assert asynchronously and are released through a two-flop synchronizer. The asserted core_rst_n
-# also forces req_ready and rsp_valid low through a gate, and fabric_rst_n holds the AHB outputs idle. These
-# paths are bounded to one period of the reset's own clock instead of being timed against an edge.
+# also forces req_ready and rsp_valid low through a gate, and fabric_rst_n holds the AHB outputs idle and the
+# register block's request down. These paths are bounded to one period of the reset's own clock instead of being
+# timed against an edge.
 set_max_delay 833 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 3333 -ignore_clock_latency -from [get_ports fabric_rst_n]
-# The synchronizers take the metastability of a release, so the hold checks from the reset pins are dropped.
+# The synchronizers take the metastability of a release, and a fall at an edge leaves the register request at
+# either value with its command already loaded, so the hold checks from the reset pins are dropped.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # scan ports
