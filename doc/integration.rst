@@ -291,6 +291,12 @@ The lengths are given in the interface (doc/interface.rst, Resets) and are the o
 ``req_ready`` and ``rsp_valid`` low through gates before the next clock edge, so the timing view has an arc from
 ``core_rst_n`` to those outputs. Either reset may be asserted alone.
 
+The asserted ``fabric_rst_n`` also holds the register block's request to the core side down in the two fabric edges
+before its synchronized reset arrives, so that a register write cut by the reset is never issued with the data of a
+master that is already in reset. A fall that lands within a setup time before a fabric edge may still let the write
+through with whatever the bus carries at that edge. We suggest asserting ``fabric_rst_n`` from a flop on
+``fabric_clk``, as a reset controller usually does, so that it falls early in a cycle.
+
 The functional SDC gives each reset pin an input delay of 0 from its clock at the pin, bounds the paths from the pin to
 one period of its own clock (833 ps and 3.333 ns, ignoring clock latency), and drops their hold checks, since the
 synchronizers take the metastability of a release. The chip therefore needs no timed release.

@@ -212,7 +212,10 @@ The AHB-Lite slave runs on ``fabric_clk``. Every register that the core logic us
 the AHB side reads and writes it through a request and acknowledge handshake with two-flop synchronizers behind
 ``l2_sync``. The ``fabric_rst_n`` therefore never changes what the core logic uses, and a read always shows it. The
 handshake is a four-phase request and acknowledge, so a reset of either side in any cycle of a transfer returns both
-sides to idle: the side in reset drops its signal, and the other side completes or abandons its phase.
+sides to idle: the side in reset drops its signal, and the other side completes or abandons its phase. The AHB side's
+synchronized reset arrives two fabric edges after the pin falls, while the master is already in reset and its bus data
+is no longer that of the write. The raw pin therefore holds the request down in those edges, so a cut write takes
+effect with its own data or not at all.
 
 Clocks, resets and test
 -----------------------

@@ -111,7 +111,7 @@ reason = "the fabric reset's two-flop synchronizer; the release reaches the regi
 scheme = "other"
 from = ["fabric_rst_n"]
 modes = ["func"]
-reason = "the raw fabric reset holds the register block's request down in the two fabric edges between its fall and the synchronized reset, because the master is already in reset and the data that the command loads at such an edge is no longer its own. Only the request flop samples it, and the command is loaded at the same edge whatever the request takes, so a fall at an edge leaves a write performed with its own data or not at all. The raw pin also forces the AHB outputs idle. The bench's resets run drops the reset in the first and in the second cycle of a write's data phase, to BASE and to CTRL, with other data on the bus from the fall, and checks the registers after the release"
+reason = "the raw fabric reset holds the register block's request down in the two fabric edges between its fall and the synchronized reset, because the master is already in reset and the data that the command loads at such an edge is no longer its own. Only the request flop samples it, and the command is loaded at the same edge whatever the request takes. A fall within a setup time of that edge can leave the request either way, and the write then carries the master's own data only if the master's outputs change after that edge, as its reset-to-output delay gives. The slave takes the data at the edge that ends the data phase, so it cannot close that window itself. The raw pin also forces the AHB outputs idle. The bench's resets run drops the reset in the first and in the second cycle of a write's data phase, to BASE and to CTRL, with other data on the bus from the fall, and checks the registers after the release"
 
 [[crossing]]
 scheme = "other"
