@@ -67,23 +67,34 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $next] -locati
 incr repeaters
 utl::info FLW 953 "eco.tcl: test_mode, $repeaters repeaters"
 
-set port_buffers 0
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {[regexp {^(core_clk|fabric_clk|test_mode)$} $name]} continue
-  set net [[$block findBTerm $name] getNet]
-  if {$net eq "NULL" || ![llength [$net getITerms]]} continue
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+# An input port whose net reaches any cell other than a buffer gets a buffer that takes over every load. A hold
+# buffer or a rebuffer among the loads does not shield a gate beside it (four ports in top-route-14).
+proc unshielded_ports {block} {
+  set found {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {[regexp {^(core_clk|fabric_clk|test_mode)$} $name]} continue
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $port
+        break
+      }
+    }
   }
-  if {$buffered} continue
-  regsub -all {[^A-Za-z0-9_]} $name _ stem
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $port] \
-    -buffer_name port_${stem} -net_name port_${stem}
-  incr port_buffers
+  return $found
 }
-utl::info FLW 952 "eco.tcl: $port_buffers input ports buffered"
+proc buffer_ports {ports} {
+  foreach port $ports {
+    regsub -all {[^A-Za-z0-9_]} [get_full_name $port] _ stem
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $port] \
+      -buffer_name port_${stem} -net_name port_${stem}
+  }
+}
+set ports [unshielded_ports $block]
+buffer_ports $ports
+utl::info FLW 952 "eco.tcl: [llength $ports] input ports buffered"
 reroute_changed $before rules
 
 # Rounds of repair, each on the last round's extracted wires, until nothing misses or eco_rounds have run. Each
@@ -107,6 +118,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [start_edit]
   repair_timing {*}$sides -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -hold_missed_only
   reroute_changed $before "round$round"
+}
+
+# Hold repair may leave a gate on a port's net beside the buffer that it puts in front of other loads.
+set ports [unshielded_ports $block]
+utl::info FLW 956 "eco.tcl: [llength $ports] input ports buffered after the repair rounds"
+if {[llength $ports]} {
+  set before [start_edit]
+  buffer_ports $ports
+  reroute_changed $before ports
 }
 
 # Slew on the last round's extracted wires. No stage before this one repairs design rules on routed wires
