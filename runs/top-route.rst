@@ -338,5 +338,74 @@ The M8 grid as built
 top-route-11 holds 105 M8 straps of 0.6 um, one of each rail every 10.8 um (52 VDD, 53 VSS), at the offset of the
 first piece only; the power grid step drops the other two without a message. The M6.W.2 fault went away because
 each strap is 0.6 um wide, and the IR figures of top-ir-10 and top-signoff-5 were read on this grid, so they stand.
-The script and its comment will be brought in line with the built grid at the next change of the top's layout,
-since any edit of the file rebuilds the top from its floorplan.
+The script and its comment still ask for three pieces. Top-route-14 rebuilt the top from synthesis for the register
+block's reset mend alone, with the script unchanged, and its final DEF holds the same M8 straps.
+
+Top-route-14 and 15: the mended register block
+----------------------------------------------
+
+The register block's AHB side now holds its request to the core side down while ``fabric_rst_n`` is low and its own
+synchronized reset has not yet arrived (commit 192d023). That changes the top's RTL, so the top was laid out again
+from synthesis with the flow of top-route-13 (``make final-stronsay_l2``, on a new machine with an empty ``build/``,
+15 cores, ``FLOW_THREADS`` = 8). The partition was rebuilt from the same files and came out as before, and the whole
+top flow from synthesis to the final GDS took about 15 minutes.
+
+The small netlist change moved the placement and the tree, and the global route came out worse than top-route-13's.
+The detailed router still ended with no violation, and the ECO's repair rounds closed setup from -52.9 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-13
+     - top-route-14
+     - top-route-15
+   * - Setup WNS at SS after the global route (flow's timer)
+     - not kept
+     - -82.4 ps (TNS -8,166 ps), 401 ends listed
+     - as top-route-14
+   * - Global-route overflow (gcell edges)
+     - not kept (27 in top-route-11)
+     - 91
+     - as top-route-14
+   * - Setup WNS at SS, ECO's timer / stage report
+     - not kept / +11.9 ps
+     - +14.2 / +7.7 ps
+     - +15.0 / +7.9 ps
+   * - Hold WNS at FF, stage report
+     - +5.1 ps
+     - +5.1 ps
+     - +5.1 ps
+   * - Input ports buffered by the ECO
+     - not kept
+     - 278
+     - 283
+   * - Cells / hold buffers
+     - 113,742 (top-route-12) / 10,973
+     - 112,449 / 11,375
+     - 112,453 / 11,374
+   * - Router markers after the last re-route, open nets
+     - 0 (route stage count)
+     - 0, 0
+     - 0, 0
+
+The worst paths after the global route were the response crossbar's, from the hub's stations to the ports' response
+heads (``u_hub.gen_station[5].u_station.gen_front[0].payload_n_q[47]`` to ``gen_port[7].u_rsp.head_n_q[55]``), the
+class that the ECO has repaired on every layout so far.
+
+Sign-off's slack and electrical checks on top-route-14 (top-eco-3, ``--only slack,electrical -j 6``, 820 s) passed
+slack (setup +9.7 ps at SS, hold +2.1 ps at FF) and failed electrical on one item:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 818 s
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: req_addr[2], req_addr[317], req_op[2], req_op[3]
+
+Each of the four nets reached a gate (an AND2, an XOR2 and an AND3) and also a hold buffer or a rebuffer. The ECO's
+port step skipped every port with a buffer among its loads, so a gate beside a buffer stayed on the port. The step
+now buffers every port whose net reaches a cell other than a buffer, and runs again after the repair rounds, where it
+found none. Top-route-15 is that ECO on the routed database of top-route-14; the stages before it were not redone.
+
+The final database goes through the new route check of the flow gate: the router's markers after the last
+re-route (the ECO's slew step) and the signal nets without a wire, both 0. Scripts of earlier layouts are all still
+in use, so nothing was retired.
