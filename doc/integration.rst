@@ -14,7 +14,7 @@ check open on its tool row (README, Targets and results).
 Outline and placement
 ---------------------
 
-The macro is 283.824 x 568.080 um (``build/stronsay_l2/final.def`` of top-route-13, and the ``SIZE`` of the abstract
+The macro is 283.824 x 568.080 um (``build/stronsay_l2/final.def`` of top-route-15, and the ``SIZE`` of the abstract
 from ``make views-stronsay_l2``). It is two columns of four partitions of 86.832 x 129.6 um with a spine of 110.16 um
 between them, and port strips of 21.6 um along the north and south edges. The partitions sit 2.16 um apart in y. The
 even banks (``u_bank0``, 2, 4, 6) are placed MY in the west column and the odd banks R0 in the east column, with
@@ -140,7 +140,7 @@ Supplies
 The chip connects to VDD and VSS on M9 and M8. Both are full-length straps of the macro's top-level grid
 (``flow/stronsay_l2/pdn.tcl``), and the abstract gives them as pins.
 
-.. list-table:: Supply pins in the abstract (``make views-stronsay_l2``, from the final DEF of top-route-13)
+.. list-table:: Supply pins in the abstract (``make views-stronsay_l2``, from the final DEF of top-route-15)
    :header-rows: 1
 
    * - Net
@@ -233,7 +233,7 @@ registers in the port strips. The chip's tree must therefore reach the macro's `
 registers by the mean at the top's registers. The timing views carry the same delay in their arcs, as they are written
 with propagated clocks and no source latency.
 
-.. list-table:: Insertion delay from the clock pin, min / mean / max (ps), top-route-13, ``make report-clock-levels``
+.. list-table:: Insertion delay from the clock pin, min / mean / max (ps), top-route-15, ``make report-clock-levels``
    :header-rows: 1
 
    * - Sinks
@@ -241,25 +241,25 @@ with propagated clocks and no source latency.
      - TT
      - FF
    * - ``core_clk``, top registers (19,205)
-     - 468.2 / 518.8 / 577.2
-     - 357.8 / 393.9 / 438.6
-     - 292.7 / 321.3 / 358.2
+     - 464.2 / 516.7 / 566.3
+     - 352.5 / 389.2 / 425.2
+     - 284.2 / 315.6 / 346.3
    * - ``core_clk``, flat, partition registers (16,960)
-     - 462.8 / 508.2 / 551.3
-     - 351.3 / 383.9 / 418.0
-     - 284.8 / 312.2 / 341.7
+     - 450.4 / 502.8 / 552.3
+     - 339.5 / 378.8 / 418.4
+     - 273.9 / 307.7 / 342.5
    * - ``core_clk``, flat, all registers (36,165)
-     - 462.8 / 513.8 / 577.2
-     - 351.3 / 389.2 / 438.6
-     - 284.8 / 317.0 / 358.2
+     - 450.4 / 510.2 / 566.3
+     - 339.5 / 384.3 / 425.2
+     - 273.9 / 311.9 / 346.3
    * - ``core_clk``, partition clock pins (8)
-     - 296.6 / 316.4 / 338.1
-     - 229.3 / 244.9 / 262.1
-     - 189.7 / 203.0 / 217.7
+     - 283.7 / 311.5 / 339.1
+     - 217.3 / 240.0 / 261.8
+     - 178.8 / 198.5 / 218.2
    * - ``fabric_clk``, top registers (80)
-     - 230.2 / 250.7 / 274.1
-     - 174.0 / 188.9 / 209.5
-     - 141.7 / 153.9 / 172.3
+     - 198.4 / 215.3 / 230.4
+     - 147.1 / 159.3 / 170.5
+     - 117.0 / 127.0 / 136.1
 
 The flat skew of all core-clock registers is 46.2 ps at SS, 37.2 ps at TT and 33.9 ps at FF (runs/top-clock-tree.rst).
 The macro's own tree takes 76% at TT and 62% at FF of its delay at SS, so a chip tree that scales differently will
@@ -309,7 +309,7 @@ Scan and test
 -------------
 
 Scan is full and has 48 chains, each on one clock. The lengths below are those that the scan check traced on the
-routed netlist of top-route-13 (``make check-scan-stronsay_l2``, which writes them to
+routed netlist of top-route-15 (``make check-scan-stronsay_l2``, which writes them to
 ``build/checks/stronsay_l2/scan/scan_glue.sv`` through ``checks/scan_chains.py``). The same check shifts 128 bits
 through every chain in simulation and reported "SCAN PASS stronsay_l2: 48 chains, 128 bits through each".
 
@@ -395,7 +395,7 @@ straight from the pins), which the top's sign-off run times in both modes (top-s
 
 ``make check-views-stronsay_l2`` compares the abstract with the DEF and the GDS, and the SS and FF Liberty files with
 flat timing of 58 sample ports (the first, middle and last bit of each port group) within 10 ps. On the views of
-top-route-13 it passed, with the worst arc 6.6 ps off at SS and 4.0 ps at FF (``req_ready[8]``). The TT Liberty is
+top-route-15 it passed, with the worst arc 6.1 ps off at SS and 2.8 ps at FF (``rsp_data[512]``, early rise). The TT Liberty is
 not compared with anything. The setup and hold arcs hold the 5% cell derate of the functional SDC, but the
 clock-to-output and reset-to-output arcs do not (about 35 ps faster at SS without it), so the chip's constraints must
 apply the same derate to the macro's delay arcs. The check applies it before it compares them.
@@ -464,7 +464,7 @@ arrival of its clock at the top's registers, every input has a BUFx4 driver and 
 
 The minimum delay of 0 on the core inputs means that the cores must not change ``req_*`` or ``rsp_ready`` at the pins
 before the mean clock arrival at the macro's registers. No positive hold budget has been agreed with the cores, and
-the interface gives none. The macro pays for this in hold buffers. In top-route-13, 9,723 of its 10,973 hold buffers
+the interface gives none. The macro pays for this in hold buffers. In top-route-15, 9,934 of its 11,374 hold buffers
 sit behind the top-level ports, nearly all on core inputs. On the layout of top-route-11 about 4,900 of that
 class's 9,568 were estimated to be needed at a minimum delay of 0, about 2,000 at 20 ps and about 800 at 30 ps
 (runs/top-hold-buffers.rst, from ``make report-hold-buffers``); the estimate was not repeated on top-route-12. On the outputs, the minimum of 0 means that the macro
@@ -524,8 +524,8 @@ are set in ``constraints/l2_bank/func.sdc``.
 Every partition input has a minimum delay of 0, so the partition keeps the hold margin at its pins. The budgets as
 first set, the flat slack of each group and the budget slack are in the budget table (doc/budgets.rst, from
 ``make budget-table``), and every pin of every copy is in ``runs/crossing/crossing_report.txt`` and
-``runs/crossing/crossing_paths.csv`` (``make crossing-report`` on top-route-13). The flat design meets every crossing,
-with a setup WNS of +15.1 ps at SS and a hold WNS of +4.5 ps at FF (runs/crossing/flat-timing.rst).
+``runs/crossing/crossing_paths.csv`` (``make crossing-report`` on top-route-15). The flat design meets every crossing,
+with a setup WNS of +14.9 ps at SS and a hold WNS of +5.1 ps at FF (runs/crossing/flat-timing.rst).
 
 Known limits of the kit
 -----------------------

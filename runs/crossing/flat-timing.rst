@@ -6,8 +6,8 @@ copies of ``l2_bank``. It used to time the functional mode only, so the scan cha
 timed across the boundary. ``make check-flat`` now times both modes at SS and FF, one corner a session, and beside
 each session it times the partition alone with its own SDC of the mode on the same netlist and parasitics, as its
 sign-off does. ``make check-crossing`` and ``make crossing-report`` read the same sessions. The figures below are
-from the final databases of both levels that ``runs/crossing/crossing_report.txt`` names (top-route-12, commit
-ccba0c7), read with the flow's timer, unless a run is named.
+from the final databases of both levels of top-route-12 (commit ccba0c7), read with the flow's timer, unless a run
+is named. ``runs/crossing/crossing_report.txt`` holds the same tables for the current layout.
 
 Results
 -------
