@@ -6,10 +6,10 @@ of the partition ``l2_bank``. The chip places four of them. This page gives what
 reset, test and time the macro. The behaviour at the ports is specified in the interface (doc/interface.rst) and the
 design behind it in the specification (doc/plan.rst).
 
-The figures come from release 1.0, commit b40ea75, built from a clean clone by ``make signoff``: the layout
-top-route-13 and its sign-off runs, bank-signoff-9 for the partition and top-signoff-8 for the top, unless a row names
-another source. The top is not signed off: top-signoff-8 ended SIGNOFF OPEN, with 29 checks passed and only the mutant
-check open on its tool row (README, Targets and results).
+The figures come from the layout top-route-15 (commit 221a086, the register block's fabric reset mended after
+release 1.0) and its sign-off runs, bank-signoff-10 for the partition and top-signoff-9 for the top, unless a row
+names another source. The top is not signed off: top-signoff-9 ended SIGNOFF OPEN, with 30 checks passed and only the
+mutant check open on its tool row (README, Targets and results).
 
 Outline and placement
 ---------------------
@@ -195,23 +195,23 @@ leave of the 3%.
      - VSS
      - Source
    * - ``l2_bank``
+     - 0.22%
      - 0.24%
-     - 0.24%
-     - bank-signoff-9 (one figure for the partition)
+     - bank-signoff-10 (one figure for the partition)
    * - ``stronsay_l2``, from the bumps
      - 1.53% (10.7 mV, at ``u_bank7``)
-     - 1.58% (11.1 mV, at ``u_bank7``)
-     - top-signoff-8
+     - 1.72% (12.0 mV, at a hold buffer on the south edge)
+     - top-signoff-9
    * - Both levels
-     - 1.77%
-     - 1.82%
+     - 1.75%
+     - 1.96%
      -
    * - Left to the chip
-     - 1.23%
-     - 1.18%
+     - 1.25%
+     - 1.04%
      - 3% less the sum
 
-The workload power in top-signoff-8 is 495.1 mW for the macro, of which 445 mW is in the eight partitions. Each SRAM is
+The workload power in top-signoff-9 is 495.0 mW for the macro, of which 445 mW is in the eight partitions. Each SRAM is
 counted at 3 mW (``signoff/l2_bank.toml``).
 
 Clocks
@@ -391,7 +391,7 @@ parasitics, propagated clocks and no source latency. The session reads the funct
 ``test_mode`` is held at 0 and ``scan_en`` is left free, so the scan ports keep their arcs. The views therefore serve
 the functional mode. The shift mode has its own constraints in ``stronsay_l2_shift.sdc``, a copy of
 ``constraints/stronsay_l2/shift.sdc``. The view does not model the paths that ``test_mode`` = 1 opens (the resets
-straight from the pins), which the top's sign-off run times in both modes (top-signoff-8, slack 36 of 36 at every corner).
+straight from the pins), which the top's sign-off run times in both modes (top-signoff-9, slack 36 of 36 at every corner).
 
 ``make check-views-stronsay_l2`` compares the abstract with the DEF and the GDS, and the SS and FF Liberty files with
 flat timing of 58 sample ports (the first, middle and last bit of each port group) within 10 ps. On the views of

@@ -581,3 +581,65 @@ an estimate.
      - not run
      - drc PASS
      - 331 windows; 243,175 markers in 11 stock rules; die area read with seeds default and 3 to 6 55.0%; 4,901 s
+   * - top-route-14
+     - ``stronsay_l2``
+     - 192d023 (the mended register block), new machine, empty ``build/``
+     - ``make final-stronsay_l2`` from synthesis
+     - +7.7 (stage report); -82.4 after the global route
+     - 0
+     - +5.1 (FF, stage report)
+     - 91 gcell edges at the global route
+     - 0 after the last re-route, 0 open nets
+     - 283.824 x 568.080 um; 112,449 cells, 11,375 hold buffers
+   * - top-eco-3
+     - ``stronsay_l2``
+     - 484f29c, top-route-14 layout
+     - ``--only slack,electrical -j 6``
+     - +9.7
+     - 0
+     - +2.1
+     - not read
+     - not run
+     - electrical FAIL: four core ports with a gate beside a hold buffer on the port's net; 820 s
+   * - top-route-15
+     - ``stronsay_l2``
+     - 8cb79b8
+     - the ECO, touch-up and final stages again on top-route-14's routed database (port buffers for every port with
+       a load that is not a buffer)
+     - +7.9 (stage report); +14.9 (flat)
+     - 0
+     - +5.1 (FF, stage report); +5.1 (flat)
+     - as top-route-14
+     - 0 after the last re-route, 0 open nets
+     - 112,453 cells, 11,374 hold buffers, 283 port buffers; the same final DEF in CI's clean clone of 6f08d8d
+   * - bank-signoff-10
+     - ``l2_bank``
+     - 192d023
+     - whole sign-off (``-j 8 --record``) beside the top's build
+     - +18.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - SIGNOFF PASS, 29 checks; 799 s
+   * - top-signoff-9
+     - ``stronsay_l2``
+     - 221a086, top-route-15 layout
+     - whole sign-off in every mode (``-j 8 --record``), with the partition of bank-signoff-10
+     - +7.3
+     - 0
+     - +2.0
+     - not read
+     - 0 (sign-off routing check)
+     - SIGNOFF OPEN on the mutant check's ``tool:`` row alone, 30 checks passed; IR 1.53% VDD, 1.72% VSS; 495.0 mW;
+       8,383 s
+   * - top-drc-11
+     - ``stronsay_l2``
+     - 221a086 configuration, top-route-15 layout
+     - ``--only drc --seed 3 -j 10``, beside top-signoff-9's timing audits
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 247,715 markers in 12 stock rules; die area read with the default seed 36.5%; 2,409 s

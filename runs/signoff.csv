@@ -21,16 +21,16 @@ stronsay_l2,bench_load_latency_cycles,8
 stronsay_l2,bench_requests_per_cycle,6.35
 stronsay_l2,bench_workload_end_ns,2990.1
 stronsay_l2,bench_workload_start_ns,491.1
-stronsay_l2,cell_area_um2,16821.8
+stronsay_l2,cell_area_um2,16404.4
 stronsay_l2,core_area_um2,161235
 stronsay_l2,die_area_um2,161235
-stronsay_l2,excepted_endpoints,10438
+stronsay_l2,excepted_endpoints,10440
 stronsay_l2,exceptions,17
-stronsay_l2,hold_slack_ns,0.004665
+stronsay_l2,hold_slack_ns,0.002043
 stronsay_l2,max_delays_ns,4.166
 stronsay_l2,period_ns,0.833
-stronsay_l2,power_mw,495.135
-stronsay_l2,setup_slack_ns,0.009889
-stronsay_l2,synth_cells,66858
+stronsay_l2,power_mw,494.959
+stronsay_l2,setup_slack_ns,0.007304
+stronsay_l2,synth_cells,66887
 stronsay_l2,timed_endpoints,82114
-stronsay_l2,wire_length_um,2.1556e+06
+stronsay_l2,wire_length_um,2.13409e+06

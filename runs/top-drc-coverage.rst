@@ -133,3 +133,33 @@ ran in the release build after its release runs, each at ``-j 7``, at about 3.5 
 On the release layout five seeds (default and 3 to 6) have reached a verdict and cover 55.0% of the die. The
 partitions' interiors in the middle rows are read most thinly, since the draw favours the spine and the port
 strips. The other 45% of the die has not been read against the layout rules on this layout.
+
+Layout of the mended register block (top-route-15)
+--------------------------------------------------
+
+The top was placed and routed again for the register block's reset mend, so the windows read on top-route-13 say
+nothing of the new layout. Two seeds have been run on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Die area, this seed
+     - Die area, union so far
+   * - top-signoff-9 (whole run, ``-j 8``)
+     - default
+     - 331 of 331
+     - 26.0%
+     - 26.0%
+   * - top-drc-11 (``--only drc --seed 3 -j 10``, 2,409 s beside the whole run's timing audits)
+     - 3
+     - 331 of 331
+     - 25.1%
+     - 36.5%
+
+Both passed, with 250,459 and 247,715 markers in the stock rules (11 and 12 rules), and no other rule was hit. An
+earlier start of seeds 3 and 4 at ``-j 3`` each was stopped after about 20 windows, as too slow to end in the
+session. The map of the union is ``runs/top-drc-coverage-15.png`` (``scripts/drc_windows.py``). On this layout 63.5%
+of the die has not been read against the layout rules.

@@ -318,3 +318,9 @@ derated clock and needs a hold budget agreed with the cores (``doc/interface.rst
 
 The release layout, top-route-13, adds only the ECO's 15 slew repeaters. ``make report-hold-buffers`` on it gives the
 same counts in every class as top-route-12 (10,973 buffers on 3,281 ends, 9,723 of them on top-level ports).
+
+Top-route-15, the layout of the mended register block, was placed and routed again from synthesis. ``make
+report-hold-buffers`` on it gives 11,374 buffers on 3,253 ends: (a) scan inputs 239 on 185 ends, (c) inside the top
+1,001 on 760, (d) to or from a partition pin 200 on 146, and (e) top-level ports 9,934 on 2,162 (``req_wdata``
+6,519, ``req_addr`` 2,355, ``req_op`` 467, ``req_be`` 449). Class (e) is 211 buffers above top-route-13's with the
+new placement, for the same reason as before.

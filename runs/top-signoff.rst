@@ -288,3 +288,65 @@ survivors (8, 25, 27, 28, 29, 30) undecided, so the row stands as written. Every
 (setup +9.9 ps SS, hold +4.7 ps FF, 495.14 mW, 82,114 timed endpoints, drc PASS with 234,682 stock markers on the
 default seed's windows), and the record check passed. Without the CI run and the drc seeds beside it, the run took
 11,983 s against top-signoff-8's 14,009 s; the single-threaded timing audits (about 2 h 45 min each) set its length.
+
+The mended register block: runs bank-signoff-10, top-eco-3 and top-signoff-9
+------------------------------------------------------------------------------
+
+The register block's AHB side was changed after release 1.0 (commit 192d023), so the top was laid out again
+(top-route-14, then top-route-15 after the ECO's port-buffer fix, ``runs/top-route.rst``) on a new machine with an
+empty ``build/``. The partition was rebuilt from the same files and its final DEF came out as before.
+
+- bank-signoff-10 (``-j 8 --record``, 799 s, beside the top's build, excerpt ``runs/l2_bank-signoff-10.txt``):
+  SIGNOFF PASS, 29 checks passed, with every figure as in bank-signoff-9. Its bench is the top's bench, so the new
+  ``resets`` test ran in it.
+- top-eco-3 (``--only slack,electrical -j 6``, 820 s) on top-route-14: slack passed (setup +9.7 ps at SS, hold
+  +2.1 ps at FF) and electrical failed on four core ports with a gate on the port's net beside a hold buffer. The
+  ECO's port step was mended, which gave top-route-15.
+- top-signoff-9 (``-j 8 --record``, 8,383 s, excerpt ``runs/stronsay_l2-signoff-9.txt``) on top-route-15: SIGNOFF
+  OPEN with 30 checks passed and only the mutant check open on its ``tool:`` row (24 of 30, the same six survivors).
+  The lock check passed, and the levels check passed on bank-signoff-10.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1483 s
+   PASS  slack        36 of 36 items passed, 1497 s
+   PASS  crossings    10 of 10 items passed, 433 s
+           note: listed with a reason, and not verified: other/fabric_rst_n, other/core_rst_n, static/scan_in
+   OPEN  mutants      1 of 2 items passed, 5110 s
+   PASS  drc          3 of 3 items passed, 5679 s
+   SIGNOFF OPEN stronsay_l2 (not signed off): 30 passed; open: mutants; not applicable: frozen, antenna, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-8 (top-route-13)
+     - top-signoff-9 (top-route-15)
+   * - Setup WNS at SS / hold WNS at FF
+     - +9.9 / +4.7 ps
+     - +7.3 / +2.0 ps
+   * - Static IR drop, VDD / VSS
+     - 1.53% / 1.58%
+     - 1.53% / 1.72%
+   * - Workload power
+     - 495.1 mW
+     - 495.0 mW
+   * - Synthesized cells of the top's own logic
+     - 66,858
+     - 66,887
+   * - Wire length
+     - 2.156 m
+     - 2.134 m
+   * - drc, default seed
+     - PASS, 234,682 stock markers
+     - PASS, 250,459 stock markers in 11 rules
+   * - rtl check, compare points on random cycles
+     - 9 of 60,017
+     - 8 of 60,017
+
+The crossing check takes the new ``fabric_rst_n`` entry (scheme other) on its reason, as it does the core reset's,
+and prints it as not verified; the bench's ``resets`` run is what checks it. The run shared the machine with CI in a
+clean clone for its first hour and with two seeded drc runs near its end. ``make checks`` on the same layout passed
+(SLVT 15.2%, clock trees, scan flush of 48 chains, utilization, channels, flat timing with setup +14.9 ps func and
++118.3 ps shift at SS and hold +5.1 ps at FF, 3,216 crossing rows, both reset runs), as did the view check, the pin
+order check and each own check's fault case.

@@ -11,65 +11,63 @@ mirrored pairs around the spine.
 <img src="doc/images/stronsay_l2_final.png" width="200" alt="routed top level: signal wiring on M2 to M7 over the eight partitions">
 <img src="doc/images/l2_bank_final.png" width="150" alt="routed partition l2_bank">
 
-Release 1.0 is commit b40ea75, tagged `v1.0`. It was built and run through sign-off from a clean clone with an empty
-`build/` by `make signoff` (the Release section gives the runs). The partition `l2_bank` passes sign-off
-(bank-signoff-9) and its release bars (bank-release-2), both on the release build. The top level
-`stronsay_l2` is **not signed off**: its whole run (top-signoff-8) ended SIGNOFF OPEN, with 29 checks passed and the
-mutant check open on its `tool:` row in `signoff/pending` (its six survivors stay undecided because the check's own
-proofs stop at a fixed CPU limit; `make mutant-proofs` proves them equivalent). Its release run on the same build
-(top-release-1) printed SIGNOFF FAIL on that check alone, with 30 checks passed. Electrical, which failed on slew in
-the run before the ECO's slew step (top-signoff-7), passes. The hand-off views, the pin order, the crossing report,
-the budget table and the integration notes are built from that layout (top-route-13).
+The register block was mended after release 1.0: a fabric reset that fell in the first cycle of a register write's
+data phase let the write go to the core side with the bus data of a master already in reset (commit 192d023, with a
+test in the bench's `resets` run that failed 16 of its 32 cases before the change). The top was laid out again from
+the mended RTL (top-route-15) and run through sign-off again on that layout (top-signoff-9), beside the partition's
+run on the same commit (bank-signoff-10). The partition `l2_bank` passes sign-off (bank-signoff-10, 29 checks). The
+top level `stronsay_l2` is **not signed off**: its whole run on that layout (top-signoff-9) ended SIGNOFF OPEN, with
+30 checks passed and only the mutant check open on its `tool:` row in `signoff/pending` (its six survivors stay
+undecided because the check's own proofs stop at a fixed CPU limit; `make mutant-proofs` proves them equivalent). The
+hand-off views, the pin order, the crossing report, the budget table and the integration notes are built from
+top-route-15. Release 1.0 (b40ea75, top-route-13) carries the fault; the Release section records its runs.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-9, b40ea75 |
-| Core clock at SS, top | 833 ps | setup +9.9 ps SS, hold +4.7 ps FF, routed, functional and shift modes | top-signoff-8, b40ea75 |
-| Slew, capacitance, fanout at the top | Liberty's limits (320 ps slew) | none over, every mode and corner | top-signoff-8, b40ea75 |
-| Flat timing, SS and FF, both modes | no setup or hold violation | none: setup +15.1 ps (func) and +81.2 ps (shift) at SS, hold +4.5 ps at FF in both | make checks in the release build, b40ea75 |
-| Crossing paths beside their budgets | every crossing listed | 3,216 rows, all met; 692 input pins overrun the top's share of their budget (up to 102.3 ps) on margin the partition leaves | `runs/crossing/`, top-route-13 |
-| Partition budgets | revised once from flat timing | revised by group, table in `doc/budgets.rst` | top-route-6, 7a4f6d9; slack now top-route-13 |
-| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-8 bench, b40ea75 |
-| Same-address atomic spacing | 1 cycle | 1 | top-signoff-8 bench, b40ea75 |
-| Throughput, uniform stream, one atomic in four | at least 6 requests per cycle | 6.35 | top-signoff-8 bench, b40ea75 |
-| SLVT share | at most 28% of cells | 2.2% partition, 14.1% top (both routed) | make checks in the release build, b40ea75 |
-| Partition outline | aspect 1 to 1.5, 66% at the start, at most 11,254 um2 | 86.832 x 129.6 um (11,253 um2), aspect 1.49, 65.9% | bank-signoff-9; make checks, b40ea75 |
-| Channels between partitions | at most 8 um | 2.16 um | make checks in the release build, b40ea75 |
-| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.58% VSS from the bump array | bank-signoff-9; top-signoff-8, b40ea75 |
-| Power, workload | (none set) | 495.1 mW for the macro, 55.7 mW per partition | top-signoff-8, b40ea75 |
-| Top's own logic | at most 72,000 cells | 66,858 synthesized | top-signoff-8, b40ea75 |
-| Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-9, b40ea75 |
-| Hold buffers at the top | (none set) | 10,973, of which 9,723 on core input ports; 16,984 before the scan order by clock gate | top-route-13 (as top-route-12, ccba0c7) |
-| Clock insertion at the top's registers, mean | (none set) | 518.8 ps SS, 393.9 ps TT, 321.3 ps FF; flat skew 46.2 ps SS | make report-clock-levels on top-route-13 |
-| drc over the die | every window | PASS on the windows read, 55.0% of the die on the release layout (five seeds) | top-signoff-8, top-drc-7 to top-drc-10 |
-| Coverage | 90% of lines and branches | met at both levels | bank-signoff-9, top-signoff-8 |
-| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS, and PASS at the release bars; `stronsay_l2` OPEN only on the mutant check's `tool:` row (29 checks passed), and FAIL at the release bars on that check alone (30 passed) | bank-signoff-9, bank-release-2, top-signoff-8, top-release-1, b40ea75 |
+| Core clock at SS, partition | 833 ps | setup +18.5 ps SS, hold +4.4 ps FF, routed | bank-signoff-10, 192d023 |
+| Core clock at SS, top | 833 ps | setup +7.3 ps SS, hold +2.0 ps FF, routed, functional and shift modes | top-signoff-9, 221a086 |
+| Slew, capacitance, fanout at the top | Liberty's limits (320 ps slew) | none over, every mode and corner; every input port behind a buffer | top-signoff-9, 221a086 |
+| Flat timing, SS and FF, both modes | no setup or hold violation | none: setup +14.9 ps (func) and +118.3 ps (shift) at SS, hold +5.1 ps at FF in both | make checks on top-route-15, 221a086 |
+| Crossing paths beside their budgets | every crossing listed | 3,216 rows, all met; 695 input pins overrun the top's share of their budget (up to 105.7 ps) on margin the partition leaves | `runs/crossing/`, top-route-15 |
+| Partition budgets | revised once from flat timing | revised by group, table in `doc/budgets.rst` | top-route-6, 7a4f6d9; slack now top-route-15 |
+| Uncontended load latency | at most 8 cycles | 8 at every port and bank | top-signoff-9 bench, 221a086 |
+| Same-address atomic spacing | 1 cycle | 1 | top-signoff-9 bench, 221a086 |
+| Throughput, uniform stream (half loads, a quarter full stores, a quarter fetch-and-ops) | at least 6 requests per cycle | 6.35 | top-signoff-9 bench, 221a086 |
+| SLVT share | at most 28% of cells | 2.2% partition, 15.2% top (both routed) | make checks on top-route-15, 221a086 |
+| Partition outline | aspect 1 to 1.5, 66% at the start, at most 11,254 um2 | 86.832 x 129.6 um (11,253 um2), aspect 1.49, 65.9% | bank-signoff-10; make checks |
+| Channels between partitions | at most 8 um | 2.16 um | make checks on top-route-15, 221a086 |
+| Static IR drop | 1% partition, 2% top | 0.24% partition; top 1.53% VDD, 1.72% VSS from the bump array | bank-signoff-10; top-signoff-9, 221a086 |
+| Power, workload | (none set) | 495.0 mW for the macro, 55.7 mW per partition | top-signoff-9, 221a086 |
+| Top's own logic | at most 72,000 cells | 66,887 synthesized | top-signoff-9, 221a086 |
+| Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-10 |
+| Hold buffers at the top | (none set) | 11,374, of which 9,934 on top-level ports | top-route-15, make report-hold-buffers |
+| Clock insertion at the top's registers, mean | (none set) | 516.7 ps SS, 389.2 ps TT, 315.6 ps FF; flat skew 49.8 ps SS | make report-clock-levels on top-route-15 |
+| drc over the die | every window | PASS on the windows read: 36.5% of the die on top-route-15 (two seeds); 55.0% of release 1.0's layout (five seeds) | top-signoff-9, top-drc-11; top-drc-7 to top-drc-10 on top-route-13 |
+| Coverage | 90% of lines and branches | met at both levels | bank-signoff-10, top-signoff-9 |
+| Router markers after the last re-route, open nets | none that `signoff/pending` does not list | 0 and 0 at both levels | route check of the flow gate, top-route-15 and the partition's layout |
+| Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` OPEN only on the mutant check's `tool:` row (30 checks passed). Release 1.0: `l2_bank` PASS at the release bars, `stronsay_l2` FAIL at them on that check alone | bank-signoff-10, top-signoff-9, 221a086 |
 
 Figures through the SRAM rest on its typical-only timing view and are estimates. Placement figures come from the
 flow's own timing with estimated parasitics and ideal clocks. The runs are recorded in `runs/`.
 
 ## What is run and what is not
 
-- The release build ran `make signoff SIGNOFF_FLAGS=--record` in a clean clone of b40ea75 with an empty `build/`: both
-  levels from RTL to GDS and their views, bank-signoff-9 beside the top's build, top-signoff-8, and `make checks`. It
-  ran to its end in 16,777 s (4 h 40 min) with exit status 0. The clone had no locked limits beside it, so both runs
-  report the lock check as not applicable; `signoff lock` on the same commit in the working copy passes. CI passed in
-  another clean clone of the same commit (35 steps).
-- The release bars were applied to the partition on the release build after the top's run (`make
-  signoff-release-l2_bank`, bank-release-2): SIGNOFF PASS, 29 checks. The top's release run followed on the same
-  build (`make signoff-release-stronsay_l2`, top-release-1, 11,983 s, alone on the machine): SIGNOFF FAIL with 30
-  checks passed and the mutant check failed (24 of 30 caught, 80% against the release bar of 85%, the same six
-  survivors). The release bars accept no open row, so the top fails them while the mutant row stands in
-  `signoff/pending`; every figure it printed equals top-signoff-8's.
-- drc at the top reads 331 of the die's 1,653 windows for each seed, about a quarter of its area. On the release
-  layout the default seed (top-signoff-8) and seeds 3 to 6 (top-drc-7 to top-drc-10) reached a verdict, PASS all
-  five, together 55.0% of the die (`runs/top-drc-coverage.rst`). The other 45% of the die has not been read against
-  the layout rules.
-- The top carries 10,973 hold buffers since the scan order by clock gate (16,984 before): 9,723 on core input ports,
-  whose minimum input delay of 0 meets the derated clock, and 265 on scan inputs (`runs/top-hold-buffers.rst`). The
-  port class needs a hold budget agreed with the cores.
+- The mended design was built in the working copy from an empty `build/` on a new machine, with the steps of `make
+  signoff` run one at a time: the partition's flow and its whole sign-off (bank-signoff-10, `-j 8 --record`), the
+  top's flow, views, equivalence and floorplan checks, the top's whole sign-off (top-signoff-9, `-j 8 --record`) and
+  `make checks`. `make signoff` as one command was not run on it. CI passed in a clean clone of commit 6f08d8d (36
+  steps, 3,678 s), whose final DEFs of both levels equal the working copy's byte for byte.
+- The release bars were applied to release 1.0 only (bank-release-2 PASS, top-release-1 FAIL on the mutant check
+  alone, Release section), not to the mended design.
+- drc at the top reads 331 of the die's 1,653 windows for each seed, about a quarter of its area. On top-route-15
+  the default seed (top-signoff-9) and seed 3 (top-drc-11) reached a verdict, PASS both, together 36.5% of the die
+  (`runs/top-drc-coverage.rst`). The other 63.5% of the die has not been read against the layout rules on this
+  layout. Release 1.0's layout had five seeds read, 55.0% of its die.
+- The top carries 11,374 hold buffers (top-route-15): 9,934 behind top-level ports, nearly all core inputs, whose
+  minimum input delay of 0 meets the derated clock, and 239 on scan inputs (`make report-hold-buffers`,
+  `runs/top-hold-buffers.rst`). The port class needs a hold budget agreed with the cores.
 - The clock tree is the tree builder's own binary tree along the spine, not the trunk with a tap per bank row that
   the plan designs (`runs/top-clock-tree.rst`).
 - The top's flow ends with a hold touch-up stage after the ECO, which pads the paths within 3 ps of hold at one
@@ -83,14 +81,29 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
   supply pin shapes, which the partition's abstract writes as 5.4 um pieces of each strap.
 - The top's equivalence proof leaves registers free rather than pairing them by name; it proves the netlist equal at
   every output and partition pin but claims no one to one register map (`tools/README.rst`).
-- CI runs each step and fails on any miss; nothing in it depends on `signoff/pending` except sign-off's own verdict.
-- The rtl check compares with `scan_en` and `test_mode` at 0 and leaves the 48 scan outputs out; 9 of its 60,017
+- CI runs each step and fails on any miss; nothing in it depends on `signoff/pending` except sign-off's own verdict
+  and the flow gate. The gate reads the router's markers after the last re-route of each level and the signal nets
+  without a wire in the final database (`flow/route_check.tcl`, 0 and 0 at both levels), and `make
+  check-route-gate-fault` sees it fail on a net whose wire was taken away, on an added marker and on a marker line it
+  cannot read. OpenROAD's own rule check, run once by hand on the partition's final DEF, lists 77 markers on M1 to M4
+  that the router does not, while sign-off's rule deck passes that layout (`tools/README.rst`). The gate does not run
+  it, and the difference is not explained.
+- A fabric reset that falls within a setup time before a fabric edge can still let a register write through with
+  whatever the bus carries at that edge, because the slave takes the data at the edge that ends the data phase. The
+  integration notes suggest asserting `fabric_rst_n` from a `fabric_clk` flop. The bench's new test covers falls from
+  0.2 to 2.2 ns after an edge only.
+- The bench's `resets` run in the four-state simulator fails at power-on with `+seed=3` to `+seed=12` (a fabric clock
+  offset of 1.28 ns or more), on the commit before the mend as after it: the core side leaves reset while the fabric
+  side's request is still unknown, and the unknown reaches responses and `BASE`. Only seeds 1 and 2 are run, both
+  pass, and the four-state reset check (`make xcheck`) passes. Whether this is more than four-state pessimism has not
+  been settled.
+- The rtl check compares with `scan_en` and `test_mode` at 0 and leaves the 48 scan outputs out; 8 of its 60,017
   compare points (counters of the register block) rest on 20,000 random cycles rather than a proof.
 
 ## Release
 
-Release 1.0 is commit b40ea75 (tag `v1.0`). Later commits change documents, records and report scripts only, and no
-input of the flow or of sign-off.
+Release 1.0 is commit b40ea75 (tag `v1.0`), on the layout top-route-13. It carries the fabric reset fault that commit
+192d023 mends, and the mended design has had no release run. The table is release 1.0's.
 
 | Item | Result |
 |---|---|
@@ -107,8 +120,12 @@ input of the flow or of sign-off.
 
 ## RTL freeze
 
-The RTL is frozen at commit a16f637, its last change. The runs since then changed constraints, layout scripts, the
-bench and the checks only. A later RTL change must name the report, review finding or failing test that calls for it.
+The RTL was frozen at commit a16f637. It has changed once since, in commit 192d023: the register block's AHB side
+holds its request to the core side down while the raw `fabric_rst_n` is low and its synchronized reset has not yet
+arrived. The failing test that called for it is the `resets` run's test of register writes cut by a fabric reset
+with other data on the bus (16 of 32 cases failed before). Every other run since the freeze changed constraints,
+layout scripts, the bench and the checks only. A later RTL change must name the report, review finding or failing
+test that calls for it.
 
 ## Building
 
@@ -132,6 +149,7 @@ tool runs each step.
 | `make model` | the Murphi models (not in CI; needs Debian's rumur) |
 | `make mutant-proofs` | the proofs that the top's surviving mutants are equivalent, each with a control that must fail |
 | `make checks` | the project's own checks on what the flow left |
+| `make check-route-gate-fault` | the flow gate and its route check on damaged copies of the partition's final layout, each of which must fail |
 
 `build/` holds every result and is never committed. Each stage keeps its database and is redone only when the
 content of its inputs changes.
