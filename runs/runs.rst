@@ -643,3 +643,23 @@ an estimate.
      - not run
      - drc PASS
      - 331 windows; 247,715 markers in 12 stock rules; die area read with the default seed 36.5%; 2,409 s
+   * - top-drc-12
+     - ``stronsay_l2``
+     - 221a086 configuration, top-route-15 layout
+     - ``--only drc --seed 4 -j 7``, after top-signoff-9, beside top-drc-13
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 256,835 markers in 11 stock rules; die area read with seeds default, 3 and 4 44.1%; 3,478 s
+   * - top-drc-13
+     - ``stronsay_l2``
+     - 221a086 configuration, top-route-15 layout
+     - ``--only drc --seed 5 -j 7``, after top-signoff-9, beside top-drc-12
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc PASS
+     - 331 windows; 251,559 markers in 12 stock rules; die area read with seeds default and 3 to 5 51.1%; 3,391 s

@@ -138,7 +138,7 @@ Layout of the mended register block (top-route-15)
 --------------------------------------------------
 
 The top was placed and routed again for the register block's reset mend, so the windows read on top-route-13 say
-nothing of the new layout. Two seeds have been run on it:
+nothing of the new layout. Four seeds have been run on it:
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +158,19 @@ nothing of the new layout. Two seeds have been run on it:
      - 331 of 331
      - 25.1%
      - 36.5%
+   * - top-drc-12 (``--only drc --seed 4 -j 7``, 3,478 s after the whole run, beside top-drc-13)
+     - 4
+     - 331 of 331
+     - 24.9%
+     - 44.1%
+   * - top-drc-13 (``--only drc --seed 5 -j 7``, 3,391 s beside top-drc-12)
+     - 5
+     - 331 of 331
+     - 25.2%
+     - 51.1%
 
-Both passed, with 250,459 and 247,715 markers in the stock rules (11 and 12 rules), and no other rule was hit. An
+All four passed, with 250,459, 247,715, 256,835 and 251,559 markers in the stock rules (11, 12, 11 and 12 rules),
+and no other rule was hit. An
 earlier start of seeds 3 and 4 at ``-j 3`` each was stopped after about 20 windows, as too slow to end in the
-session. The map of the union is ``runs/top-drc-coverage-15.png`` (``scripts/drc_windows.py``). On this layout 63.5%
+session. The map of the union is ``runs/top-drc-coverage-15.png`` (``scripts/drc_windows.py``). On this layout 48.9%
 of the die has not been read against the layout rules.

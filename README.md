@@ -44,7 +44,7 @@ top-route-15. Release 1.0 (b40ea75, top-route-13) carries the fault; the Release
 | Partition cells | at most 16,000 | 7,959 synthesized | bank-signoff-10 |
 | Hold buffers at the top | (none set) | 11,374, of which 9,934 on top-level ports | top-route-15, make report-hold-buffers |
 | Clock insertion at the top's registers, mean | (none set) | 516.7 ps SS, 389.2 ps TT, 315.6 ps FF; flat skew 49.8 ps SS | make report-clock-levels on top-route-15 |
-| drc over the die | every window | PASS on the windows read: 36.5% of the die on top-route-15 (two seeds); 55.0% of release 1.0's layout (five seeds) | top-signoff-9, top-drc-11; top-drc-7 to top-drc-10 on top-route-13 |
+| drc over the die | every window | PASS on the windows read: 51.1% of the die on top-route-15 (four seeds); 55.0% of release 1.0's layout (five seeds) | top-signoff-9, top-drc-11 to top-drc-13; top-drc-7 to top-drc-10 on top-route-13 |
 | Coverage | 90% of lines and branches | met at both levels | bank-signoff-10, top-signoff-9 |
 | Router markers after the last re-route, open nets | none that `signoff/pending` does not list | 0 and 0 at both levels | route check of the flow gate, top-route-15 and the partition's layout |
 | Sign-off | SIGNOFF PASS at both levels | `l2_bank` PASS; `stronsay_l2` OPEN only on the mutant check's `tool:` row (30 checks passed). Release 1.0: `l2_bank` PASS at the release bars, `stronsay_l2` FAIL at them on that check alone | bank-signoff-10, top-signoff-9, 221a086 |
@@ -62,9 +62,9 @@ flow's own timing with estimated parasitics and ideal clocks. The runs are recor
 - The release bars were applied to release 1.0 only (bank-release-2 PASS, top-release-1 FAIL on the mutant check
   alone, Release section), not to the mended design.
 - drc at the top reads 331 of the die's 1,653 windows for each seed, about a quarter of its area. On top-route-15
-  the default seed (top-signoff-9) and seed 3 (top-drc-11) reached a verdict, PASS both, together 36.5% of the die
-  (`runs/top-drc-coverage.rst`). The other 63.5% of the die has not been read against the layout rules on this
-  layout. Release 1.0's layout had five seeds read, 55.0% of its die.
+  the default seed (top-signoff-9) and seeds 3 to 5 (top-drc-11 to top-drc-13) reached a verdict, PASS all four,
+  together 51.1% of the die (`runs/top-drc-coverage.rst`). The other 48.9% of the die has not been read against the
+  layout rules on this layout. Release 1.0's layout had five seeds read, 55.0% of its die.
 - The top carries 11,374 hold buffers (top-route-15): 9,934 behind top-level ports, nearly all core inputs, whose
   minimum input delay of 0 meets the derated clock, and 239 on scan inputs (`make report-hold-buffers`,
   `runs/top-hold-buffers.rst`). The port class needs a hold budget agreed with the cores.
